@@ -1,0 +1,277 @@
+Rawson-AEC interface
+====================
+
+This is what you see of ``rawson_aec`` at its ports and registers, and what
+you need to verify it. The processing itself is given in the specification
+(sections Numerics and Block timing).
+
+Ports
+-----
+
+.. list-table::
+   :header-rows: 1
+
+   * - Edge
+     - Port
+     - Width
+     - Direction
+     - Clock
+     - Function
+   * - west
+     - ``in_ref``
+     - 16
+     - in
+     - ``clk``
+     - reference sample, sampled in the cycle of ``in_strobe``
+   * - west
+     - ``in_mic``
+     - 64
+     - in
+     - ``clk``
+     - microphone samples, channel c in bits 16c + 15 to 16c
+   * - west
+     - ``in_strobe``
+     - 1
+     - in
+     - ``clk``
+     - one-cycle pulse per sample time, nominally every 8,000 cycles
+   * - east
+     - ``out_cancel``
+     - 64
+     - out
+     - ``clk``
+     - cancelled samples, channel c in bits 16c + 15 to 16c
+   * - east
+     - ``out_estimate``
+     - 64
+     - out
+     - ``clk``
+     - echo estimates, same layout
+   * - east
+     - ``out_strobe``
+     - 1
+     - out
+     - ``clk``
+     - one-cycle pulse, 8 cycles after each accepted ``in_strobe``
+   * - north
+     - ``clk``, ``rst_n``
+     - 1 each
+     - in
+     -
+     - core clock and active-low core reset
+   * - north
+     - ``pclk``, ``presetn``
+     - 1 each
+     - in
+     -
+     - APB clock and active-low APB reset
+   * - north
+     - ``apb_addr``
+     - 12
+     - in
+     - ``pclk``
+     - byte address, bits 1:0 ignored
+   * - north
+     - ``apb_sel``, ``apb_enable``, ``apb_write``
+     - 1 each
+     - in
+     - ``pclk``
+     - APB transfer control
+   * - north
+     - ``apb_wdata``
+     - 32
+     - in
+     - ``pclk``
+     - write data
+   * - north
+     - ``apb_rdata``
+     - 32
+     - out
+     - ``pclk``
+     - read data, valid while ``apb_ready`` is high in the access phase
+   * - north
+     - ``apb_ready``, ``apb_slverr``
+     - 1 each
+     - out
+     - ``pclk``
+     - transfer end and error
+   * - north
+     - ``tck``, ``trst_n``, ``tms``, ``tdi``
+     - 1 each
+     - in
+     - ``tck``
+     - IEEE 1149.1 TAP, ``tms`` and ``tdi`` sampled on the rising edge
+   * - north
+     - ``tdo``, ``tdo_en``
+     - 1 each
+     - out
+     - ``tck``
+     - launched on the falling edge, ``tdo_en`` high in Shift-IR and Shift-DR
+   * - north
+     - ``test_mode``, ``scan_en``
+     - 1 each
+     - in
+     -
+     - scan test controls, both 0 in functional use
+   * - north
+     - ``scan_in``, ``scan_out``
+     - 16 each
+     - in, out
+     - ``clk`` (chain 15 on ``pclk``)
+     - scan chains, stitched in the layout
+
+The sample buses are 16-bit two's complement. Each accepted ``in_strobe``
+gives exactly one ``out_strobe`` 8 cycles later, carrying sample n - 66 of
+every channel (zero for n < 66). A strobe is accepted when STATUS.READY is 1.
+A strobe that arrives while READY is 0 (during reset, the start-up clear, or
+from BIST acceptance to the end of the clear after it) is ignored and gives no
+``out_strobe``.
+
+APB transfers
+-------------
+
+The slave is an APB3 slave on ``pclk``. Every transfer is carried into the
+``clk`` domain by a four-phase request and acknowledge and takes about six
+``pclk`` cycles, during which ``apb_ready`` is low in the access phase. While
+the core is in reset (``rst_n`` low, or within three ``pclk`` cycles after
+``rst_n`` is released), every transfer ends in its first access cycle with
+``apb_ready`` = 1, ``apb_slverr`` = 1 and ``apb_rdata`` = 0, and no register
+changes. Unmapped addresses read as zero, ignore writes and give no error.
+
+Registers
+---------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Offset
+     - Name
+     - Access
+     - Reset
+     - Fields
+   * - 0x000
+     - ID
+     - read
+     - 0x52414543
+     - identification
+   * - 0x004
+     - CTRL
+     - read and write
+     - 0x0
+     - bit 0 ADAPT_EN, bit 1 COEF_EN, bit 4 CLEAR, bit 8 reserved (reads 0)
+   * - 0x008
+     - STATUS
+     - read, write 1 to clear bits 2 and 3
+     - 0x0
+     - bit 0 READY, bit 1 BUSY, bit 2 OVERRUN, bit 3 LATE, bit 4 BIST
+   * - 0x00C
+     - MU
+     - read and write
+     - 0x0000_0804
+     - bits 3:0 MU_W, bits 11:8 MU_COEF
+   * - 0x010
+     - DELTA
+     - read and write
+     - 0x0001_0000
+     - weight normalization offset
+   * - 0x014
+     - COEF_DELTA
+     - read and write
+     - 0x0010_0000
+     - coefficient normalization offset
+   * - 0x018
+     - BLOCK_COUNT
+     - read
+     - 0x0
+     - blocks processed since the last start-up clear
+   * - 0x01C
+     - SAMPLE_COUNT
+     - read
+     - 0x0
+     - samples accepted since the last start-up clear
+   * - 0x020 + 8c
+     - A2_c (c = 0 to 3)
+     - read and write
+     - 0x0
+     - bits 15:0, coefficient a2 of channel c, 13 fraction bits, sign-extended on read
+   * - 0x024 + 8c
+     - A3_c (c = 0 to 3)
+     - read and write
+     - 0x0
+     - bits 15:0, coefficient a3 of channel c
+
+CTRL.ADAPT_EN enables the weight update and the constraint. CTRL.COEF_EN
+enables the coefficient step. Writing 1 to CTRL.CLEAR requests a clear of the
+weights, delay lines and coefficients (see Start-up clear and CTRL.CLEAR in
+the specification). It reads 1 until that clear has ended, and writing 0
+has no effect.
+
+STATUS.READY is 1 while strobes are accepted. STATUS.BUSY is 1 while a phase,
+clear or BIST run is in progress. STATUS.OVERRUN is set when a block is
+skipped, and STATUS.LATE when an estimate is not ready at the east port. Both
+stay set until written with 1. STATUS.BIST is 1 from BIST acceptance until the
+clear after it ends.
+
+Where requests meet
+-------------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Requests
+     - Outcome
+   * - APB write of A2_c or A3_c and the coefficient step of the same register
+       in the same ``clk`` cycle
+     - the APB write wins and that step is lost
+   * - APB write of A2_c or A3_c during a block
+     - the register changes at once, and the lanes take it up at the start of
+       the next block, because every pass of a block uses the coefficients
+       latched at the start of its phase A
+   * - APB write of A2_c or A3_c and a clear in the same cycle
+     - the clear wins, and the register is zero
+   * - CTRL.CLEAR during phase A or B
+     - held until phase B has ended, then run before the next block ends.
+       Samples, strobes and outputs go on unchanged
+   * - CTRL.CLEAR written again while one is pending
+     - no second clear
+   * - sample-SRAM accesses at a strobe and the sequencer's window, estimate
+       or error accesses in the same cycle
+     - the strobe's accesses go first and the sequencer's wait. The results
+       are the same, only phase A or B takes a few cycles longer
+   * - BIST request while a phase or clear is running
+     - held until the sequencer is idle, then accepted
+   * - ``in_strobe`` during BIST
+     - ignored, as during reset
+   * - APB access during BIST
+     - served normally
+
+TAP
+---
+
+The instruction register is 4 bits long, captures 0001 and resets to IDCODE.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Instruction
+     - Code
+     - Data register
+   * - IDCODE
+     - 0001
+     - 32 bits, 0x1AEC0001
+   * - MBIST_CTRL
+     - 1000
+     - 1 bit. Update-DR with 1 requests a BIST run. Capture loads 0.
+   * - MBIST_STATUS
+     - 1001
+     - 26 bits, captured in Capture-DR: bit 0 DONE, bit 1 RUNNING, bits 25:2
+       one fail bit for each SRAM
+   * - BYPASS
+     - 1111 and every unused code
+     - 1 bit
+
+Data registers shift least significant bit first. DONE is set when the March
+test ends, and cleared when a new run starts and by ``rst_n``. The fail bits
+are numbered 4c + m for weight SRAM m of channel c, 16 + 2t + h for half h of
+the delay line of term t (t = 0 for x, 1 for x squared, 2 for x cubed), 22
+for sample SRAM 0 and 23 for sample SRAM 1.

@@ -1,0 +1,335 @@
+Rawson-AEC unit reference
+=========================
+
+This page gives the interfaces between the units of ``rawson_aec``, for you
+to build, test and integrate them. The numerics and the memory maps are those
+of the specification. Every datapath unit runs on its own gated copy of
+``clk`` and takes the synchronized core reset ``rst_n`` (active low,
+asynchronous assertion). Signed values are two's complement. "Re" and "im"
+are the real and imaginary parts.
+
+Instance names
+--------------
+
+The layout scripts find units and macros by these names, so keep them.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Instance
+     - Module
+   * - ``u_samples``
+     - ``aec_samples``, with ``u_mic_ring`` and ``u_ref_ring`` (``aec_sram_256x32``)
+   * - ``u_basis``
+     - ``aec_basis``
+   * - ``u_fft``
+     - ``aec_fft``
+   * - ``u_delay``
+     - ``aec_delay``, with ``gen_line[i].u_line`` (``aec_sram_512x64``), i = 2t + h
+   * - ``gen_lane[l].u_lane``
+     - ``aec_lane``, with ``gen_weight[i].u_weight`` (``aec_sram_512x64``),
+       i = 4 * (channel within the lane) + m
+   * - ``u_coef``
+     - ``aec_coef``
+   * - ``u_seq``
+     - ``aec_seq``
+   * - ``u_apb``, ``u_regs``
+     - ``aec_apb`` (``pclk``), ``aec_regs`` (``clk``)
+   * - ``u_tap``, ``u_mbist``
+     - ``aec_tap`` (``tck``), ``aec_mbist`` (``clk``)
+   * - ``u_macro``
+     - the kit's SRAM inside each SRAM wrapper
+   * - ``u_cell``
+     - the kit's cell inside ``aec_clock_gate``
+   * - ``gate_*``
+     - the unit clock gates in ``rawson_aec``
+
+Wrappers
+--------
+
+``aec_sram_512x64`` and ``aec_sram_256x32`` hold one kit SRAM each.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Port
+     - Width (512x64, 256x32)
+     - Function
+   * - ``clk``, ``rst_n``
+     - 1
+     - clock and reset
+   * - ``rd_en``, ``rd_addr``
+     - 1, 9 (8)
+     - read request
+   * - ``wr_en``, ``wr_addr``, ``wr_data``
+     - 1, 9 (8), 64 (32)
+     - write request
+   * - ``wr_mask``
+     - 32, 256x32 only
+     - bit write mask (``A_BM``); the 512x64 writes whole words
+   * - ``rd_data``
+     - 64 (32)
+     - the pin register, loaded in the cycle after a read; valid two cycles after ``rd_en``
+   * - ``bist_en``, ``bist_rd``, ``bist_wr``, ``bist_addr``, ``bist_pattern``
+     - 1, 1, 1, 9, 1
+     - the shared BIST bus (the pattern bit is copied to every data bit)
+   * - ``bist_check``, ``bist_clear``
+     - 1, 1
+     - compare the pin register with the pattern this cycle, clear the fail flag
+   * - ``bist_fail``
+     - 1
+     - sticky fail flag
+
+The wrapper drives ``A_MEN`` = ``rd_en`` or ``wr_en`` and asserts, in every
+cycle, that ``rd_en`` and ``wr_en`` are not both high. The 256-word wrapper
+ignores BIST accesses with ``bist_addr[8]`` set, and its checks too. With
+``bist_en`` high the BIST pins are used. ``A_DLY`` is tied to 1.
+
+``aec_clock_gate`` (``clk``, ``enable``, ``test_enable``, ``gated_clk``)
+holds sg13g2_slgcp_1. ``aec_sync`` (``clk``, ``rst_n``, ``d``, ``q``) is a
+two-flop synchronizer. ``aec_reset_sync`` (``clk``, ``rst_n``,
+``test_mode``, ``rst_n_out``) releases a reset after two flops and is
+bypassed in ``test_mode``.
+
+Sequencer step bus
+------------------
+
+The sequencer drives one step bus to the delay lines and every lane. A step
+names one bin word k of one partition p.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Signal
+     - Width
+     - Function
+   * - ``step_valid``
+     - 1
+     - a step this cycle
+   * - ``step_lane``
+     - LANES
+     - the lanes that act on it
+   * - ``step_mode``
+     - 3
+     - 0 FILTER, 1 TERM2, 2 TERM3, 3 ENERGY, 4 UPDATE, 5 WREAD
+   * - ``step_select``
+     - 1
+     - the channel within a lane (always 0 at LANES = 4)
+   * - ``step_part``, ``step_slot``, ``step_bin``
+     - 5, 5, 6
+     - p, s = (b - p) mod 32, k
+   * - ``step_first``, ``step_last``
+     - 1, 1
+     - p is the first or last partition of the bin word
+
+Every mode but WREAD reads the delay lines. ``aec_delay`` puts the three
+terms of the step on its broadcast outputs exactly 3 cycles after the step,
+and every lane registers them once at its entry.
+
+Lanes
+-----
+
+``aec_lane`` has the parameters ``LANE`` and ``CHANNELS`` (4 / LANES) and
+owns 4 * CHANNELS weight SRAMs.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Port
+     - Width
+     - Function
+   * - step bus, ``bc_valid``, ``bc_x1_re`` ... ``bc_x3_im``
+     - 16 each
+     - steps and the broadcast terms
+   * - ``coef_load``, ``coef_a2``, ``coef_a3``
+     - 1, 16 x 4, 16 x 4
+     - latch every channel's a2 and a3 (used for all passes of the block)
+   * - ``mu_w``, ``delta``, ``adapt_en``
+     - 4, 32, 1
+     - from the registers
+   * - ``y_valid``, ``y_bin``, ``y_re``, ``y_im``
+     - 1, 6, 20, 20
+     - result of a FILTER, TERM2 or TERM3 bin word (Y or S), or a WREAD weight as sat20(rsh(W, 12))
+   * - ``e_valid``, ``e_re``, ``e_im``
+     - 1, 20, 20
+     - error bin word E for the bin of the current ENERGY steps
+   * - ``cw_valid``, ``cw_part``, ``cw_bin``, ``cw_select``, ``cw_re``, ``cw_im``
+     - 1, 5, 6, 1, 20, 20
+     - constrained weight bin from the transform, written as sat32(bin * 4096)
+   * - ``ready``
+     - 1
+     - low while the lane divides after the ENERGY steps of a bin word, so
+       UPDATE steps must wait for it
+   * - ``writeback_busy``
+     - 1
+     - weight write-backs outstanding
+   * - ``clear_en``, ``clear_addr``
+     - 1, 9
+     - write zero to every weight SRAM at this address
+   * - BIST bus, ``bist_fail``
+     - 4 * CHANNELS
+     - per SRAM
+
+An UPDATE step reads W, and the lane writes it back 5 cycles later. ENERGY
+steps of a bin word come before ``e_valid`` of the same bin word or after it,
+and the lane raises ``ready`` again once R and G are known.
+
+Transform engine
+----------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Port
+     - Width
+     - Function
+   * - ``cmd_start``, ``cmd_bank``, ``cmd_inverse``, ``cmd_scaled``
+     - 1 each
+     - start a transform of one bank
+   * - ``busy``, ``done``
+     - 1, 1
+     - running, and a one-cycle pulse at the end
+   * - ``ld_en``, ``ld_bank``, ``ld_index``, ``ld_re0``, ``ld_re1``
+     - 2, 1, 7, 20, 20
+     - time load of samples i and i + 1 (each with its enable, imaginary part zero)
+   * - ``sw_en[b]``, ``sw_bin[b]``, ``sw_add[b]``, ``sw_a_en[b]``, ``sw_a_re[b]``,
+       ``sw_a_im[b]``, ``sw_b_en[b]``, ``sw_b_re[b]``, ``sw_b_im[b]``
+     - one port for each bank b
+     - spectrum write of one bin word (add mode at most once every 4 cycles on a port)
+   * - ``rd_en``, ``rd_bank``, ``rd_spectrum``, ``rd_index``
+     - 1, 1, 1, 7
+     - read of bin word k, or of samples i and i + 1
+   * - ``rd_valid``, ``rd_re0``, ``rd_im0``, ``rd_re1``, ``rd_im1``
+     - 1, 20 each
+     - read data, 2 cycles after ``rd_en``
+
+No load or spectrum write may reach the bank that is being transformed, and
+the engine asserts so.
+
+Delay lines
+-----------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Port
+     - Width
+     - Function
+   * - ``dw_valid``, ``dw_term``, ``dw_slot``, ``dw_bin``, ``dw_re``, ``dw_im``
+     - 1, 2, 5, 6, 20, 20
+     - one bin word of a forward transform, stored as sat16(rsh(v, 4)); the
+       SRAM word is written with the odd bin word
+   * - step bus
+     -
+     - reads for the broadcast
+   * - ``bc_valid``, ``bc_x1_re`` ... ``bc_x3_im``
+     - 1, 16 each
+     - broadcast register, 3 cycles after the step
+   * - ``clear_en``, ``clear_addr``, BIST bus, ``bist_fail``
+     - 6 fail bits
+     - as for the lanes
+
+Sample interface
+----------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Port
+     - Width
+     - Function
+   * - west and east ports
+     -
+     - as in the interface specification
+   * - ``accept``
+     - 1
+     - strobes are accepted (STATUS.READY)
+   * - ``restart``
+     - 1
+     - restart the sample count and the output mute
+   * - ``block_end``, ``sample_count``
+     - 1, 32
+     - pulse once sample 64b + 63 is in the rings, and the count of accepted samples
+   * - ``win_req``, ``win_pair``, ``win_ready``
+     - 1, 6, 1
+     - request reference samples 64b - 64 + 2j and + 1 of the current block
+   * - ``win_valid``, ``win_x0``, ``win_x1``
+     - 1, 16, 16
+     - the two samples, in request order
+   * - ``est_req``, ``est_index``, ``est_half``, ``est_re``, ``est_im``, ``est_ready``
+     - 1, 6, 1, 20, 20, 1
+     - estimate of sample 64b + i for channels 2h and 2h + 1 from the transform, stored as sat16(rsh(v, 4))
+   * - ``est_done``
+     - 1
+     - phase A of the current block has written all its estimates
+   * - ``err_req``, ``err_channel``, ``err_index``, ``err_ready``
+     - 1, 2, 6, 1
+     - request e_c(64b + i)
+   * - ``err_valid``, ``err_value``
+     - 1, 16
+     - the error, in request order
+   * - ``late``
+     - 1
+     - pulse when an estimate was not ready at the east port
+   * - ``clear_en``, ``clear_addr``, BIST bus, ``bist_fail``
+     - 2 fail bits
+     - the start-up clear zeroes both rings
+
+A request is taken in a cycle where it and its ready are both high. The
+strobe's own accesses go first.
+
+Basis
+-----
+
+``aec_basis`` takes ``in_valid``, ``in_x0``, ``in_x1`` and gives, a fixed
+number of cycles later, ``out_valid`` with x1, x2 and x3 of both samples.
+
+Coefficient update
+------------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Port
+     - Width
+     - Function
+   * - ``acc_clear``
+     - 1
+     - clear G2, G3, P2 and P3
+   * - ``term_valid``, ``term_re``, ``term_im``
+     - 1, 20, 20
+     - s2 and s3 of one sample from the transform, before rounding
+   * - ``err_valid``, ``err_value``
+     - 1, 16
+     - the error of the same sample; the two streams pair in order
+   * - ``step_start``, ``step_channel``, ``step_busy``
+     - 1, 2, 1
+     - take the coefficient step of one channel
+   * - ``coef_en``, ``mu_coef``, ``coef_delta``
+     - 1, 4, 32
+     - from the registers
+   * - ``clear``
+     - 1
+     - set every coefficient to zero
+   * - ``wr_en``, ``wr_index``, ``wr_data``
+     - 1, 3, 16
+     - register write, index 2c for a2 and 2c + 1 for a3
+   * - ``a2``, ``a3``
+     - 16 x 4 each
+     - the coefficient registers
+
+The net ``coef_write`` is high in the cycle where a step writes a
+coefficient.
+
+Registers, APB, TAP and BIST
+----------------------------
+
+``aec_apb`` turns an APB transfer into a held request (address, write data,
+direction) and a four-phase ``req`` and ``ack`` with ``aec_regs``.
+``aec_regs`` holds CTRL, MU, DELTA and COEF_DELTA, and reads STATUS, the
+counts and the coefficients. It gives the sequencer ``clear_request`` and
+takes ``clear_done``. ``aec_tap`` passes the BIST start to ``aec_mbist`` as a
+toggle and reads DONE, RUNNING and the 24 fail bits through synchronizers.
+``aec_mbist`` asks the sequencer with ``bist_request``, runs when it gets
+``bist_grant``, drives the shared BIST bus and signals ``bist_end``, after
+which the sequencer runs the start-up clear.
