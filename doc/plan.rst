@@ -255,11 +255,13 @@ s = (b - p) mod 32, the lane forms the combined input
 * Z = sat18(X1 + rsh(a2 * X2 + a3 * X3, 13)) for each part
 
 and accumulates Acc[k] = sum over p = 0 to 31 of W[p][k] * Z[s][k], with the
-full precision of the products. The result is Y[k] = sat20(rsh(Acc[k], 17)).
+full precision of the products. The result is Y[k] = sat20(rsh(Acc[k], 21)).
 The channels 0 and 1 give A and B of bank 0, the channels 2 and 3 those of
 bank 1. Each bank is transformed inverse with scaling, and the estimate of
-sample 64b + i is y_c = sat16(rsh(v, 4)) for i = 0 to 63, where v is the real
+sample 64b + i is y_c = sat16(v) for i = 0 to 63, where v is the real
 part (channel 0 or 2) or imaginary part (channel 1 or 3) of bank[64 + i].
+Y is the plain DFT of the estimate, so that an echo near full scale still
+fits the 20-bit bank.
 
 Error
 ~~~~~
@@ -276,7 +278,7 @@ Coefficient update
 The filtered terms of channel c are computed as in the filter pass with Z
 replaced by X2 (giving S2) and by X3 (giving S3). S2 is written to a bank as
 A and S3 as B, the bank is transformed inverse with scaling, and
-s2(i) = sat16(rsh(re, 4)), s3(i) = sat16(rsh(im, 4)) from bank[64 + i]. Over
+s2(i) = sat16(re), s3(i) = sat16(im) from bank[64 + i]. Over
 the 64 samples of the block:
 
 * G2 = sum e(i) * s2(i), P2 = sum s2(i)^2, and likewise G3 and P3
@@ -312,10 +314,11 @@ Constraint
 
 After the update, partition q = b mod 32 of the channel is constrained. Its
 64 weights are written to a bank as A = sat20(rsh(W, 12)), transformed
-inverse with scaling, samples 64 to 127 are set to zero, and the bank is
-transformed forward without scaling. The new weights are
-W = sat32(bin * 4096) for each part. The constraint runs only when ADAPT_EN
-is set.
+inverse with scaling. The real parts of samples 0 to 63 are then loaded
+again through the time load (imaginary parts zero), samples 64 to 127 are
+loaded as zero, and the bank is transformed forward without scaling. The
+new weights are W = sat32(bin * 4096) for each part. The constraint runs
+only when ADAPT_EN is set.
 
 Order within a block
 ~~~~~~~~~~~~~~~~~~~~
