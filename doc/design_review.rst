@@ -1,0 +1,125 @@
+Design review
+=============
+
+The plan was reviewed against the requirements before design work began,
+and a second set of cases was raised later against the plan. Each row gives
+the failing case, its severity, the fix that the specification now carries,
+and the test or run that covers it. The status column says whether that test
+or run has been done and what it showed.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 30 8 30 26
+
+   * - Row
+     - Failing case
+     - Severity
+     - Fix
+     - Test or run, and status
+   * - R1
+     - At LANES = 4 the four lanes finish the filter pass together with four
+       spectra of 64 bin words, and one 128-word transform memory holds one
+       of them.
+     - high
+     - Two banks, channels 0 and 1 written to bank 0 as Y0 + jY1, channels 2
+       and 3 to bank 1, one inverse transform a bank gives two channels.
+     - Bench run ``workload`` (four different echo paths, every estimate
+       against the model, ``estimate_cycles`` at most 16,000), and the
+       transform engine's assertion that no write reaches a bank under
+       transform. Status: see the runs table.
+   * - R2
+     - Block 0 read sample-SRAM words that were never written, so four-state
+       and gate-level simulation went unknown or differed from the model.
+     - high
+     - The start-up clear writes zero to all 24 SRAMs, the sample SRAMs
+       included.
+     - Gate-level bench runs of the sign-off from random and all-ones starts,
+       and the four-state simulation of the control outputs after reset.
+       Status: not run yet.
+   * - R3
+     - A reset of one clock domain alone made the core replay the last APB
+       write, left a transfer waiting without bound, or restarted BIST over
+       the clear.
+     - high
+     - Four-phase request and acknowledge, each domain's reset state
+       synchronized into the other, slave error while the core is in reset,
+       BIST start a one-shot cleared by any reset.
+     - Bench runs on each reset alone and at minimum length in every cycle
+       of an APB write, an APB read and a BIST run. Status: see the runs
+       table.
+   * - R4
+     - CTRL.CLEAR near a strobe refused a sample and muted 66 outputs.
+     - high
+     - The clear waits for the end of phase B and runs in the idle time,
+       with strobes accepted and the rings kept.
+     - Bench run ``clear`` (CTRL.CLEAR at -1, 0 and +1 cycle around a strobe
+       and in phases A and B). Status: see the runs table.
+   * - R5
+     - Spare coverage was measured over row sites only, and a point on a
+       shared macro edge lay about 191 um from any cluster.
+     - high
+     - Coverage over the whole core, macro interiors included, with strips
+       between macro rows, halos of at most 2 um and clusters along both
+       long edges of every macro.
+     - The spare coverage script on the placed database, 5 um grid, at most
+       100 um, seen to fail on a database with clusters removed. Status: see
+       the runs table.
+   * - R6
+     - SRAM input hold failed at the slow corner with a small clock lead.
+     - medium
+     - SRAM clock pins about 1.0 ns ahead of their registers, hold repair at
+       both corners, 3,000 hold cells budgeted.
+     - Timing after the clock tree and at sign-off in both modes. Status: not
+       run yet (the flow has not reached the clock tree).
+   * - R7
+     - The last write-backs of an update pass met the first reads of the
+       constraint pass on the same SRAM.
+     - medium
+     - The sequencer starts a pass on a lane's SRAMs only after the
+       write-backs have drained, and every SRAM wrapper asserts at most one
+       access a cycle.
+     - The wrapper assertion in every bench run, over consecutive blocks
+       covering every b mod 32 where run time allows. Status: see the runs
+       table.
+   * - R8
+     - A synchronized ``trst_n`` release made the TAP ignore its first TCK
+       edges.
+     - medium
+     - ``trst_n`` resets the TAP controller and instruction register
+       directly.
+     - Bench run reading IDCODE from the first TCK edge after ``trst_n`` is
+       released in each phase of TCK. Status: see the runs table.
+   * - R9
+     - At LANES = 2 both lanes sat in the middle channel.
+     - medium
+     - Channel c is served by lane floor(c x LANES / 4).
+     - One placement at LANES = 2 with each channel's utilization and the
+       longest weight-SRAM net. Status: not run yet.
+   * - R10
+     - The IR limit was to be judged at the block average, far below the
+       filter-pass peak.
+     - medium
+     - Burst power is the filter pass of a block with far-end speech and
+       adaptation on, and the workload run prints its window.
+     - ``signoff run --only power,ir`` with that window. Status: not run
+       yet.
+   * - S1
+     - BIST overwrote all 24 SRAMs, a strobe could arrive during the test,
+       and normal operation resumed on March patterns as weights, delay
+       lines and samples with the old coefficients.
+     - high
+     - Strobes are refused from BIST acceptance, and the start-up clear
+       (all SRAMs, coefficients, counts, output mute) runs when BIST ends.
+     - Bench run ``mbist`` (status read, then strobes, outputs checked
+       against the model from the clear). Status: see the runs table.
+   * - S2
+     - A reset of one domain changed the address and data of an APB
+       transfer while the other domain was sampling them, so a write could
+       land with mixed bits or read data could be cleared under the slave.
+     - medium
+     - Address, write data and direction sit in ``pclk`` registers without
+       reset, and read data in ``clk`` registers without reset, loaded only
+       for a new transfer and held until both ends are idle.
+     - Bench runs on each reset alone in every cycle of an APB write and
+       read, with no register changing without a whole bus write. Status:
+       see the runs table.
