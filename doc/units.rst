@@ -85,9 +85,18 @@ cycle, that ``rd_en`` and ``wr_en`` are not both high. The 256-word wrapper
 ignores BIST accesses with ``bist_addr[8]`` set, and its checks too. With
 ``bist_en`` high the BIST pins are used. ``A_DLY`` is tied to 1.
 
+The wrapper registers the BIST bus once beside the macro, because the bus
+spans the die. Every BIST signal therefore acts one cycle after the bus
+carries it, and ``bist_check`` still belongs two cycles after the
+``bist_rd`` that it checks. The pin register loads in the cycle after every
+read that the macro serves, functional or BIST, and keeps its value
+otherwise. ``rd_data`` has no reset.
+
 ``aec_clock_gate`` (``clk``, ``enable``, ``test_enable``, ``gated_clk``)
 holds sg13g2_slgcp_1. ``aec_sync`` (``clk``, ``rst_n``, ``d``, ``q``) is a
-two-flop synchronizer. ``aec_reset_sync`` (``clk``, ``rst_n``,
+two-flop synchronizer with the flops ``stage1_q`` and ``stage2_q``, both reset
+to 0. Its parameter ``WIDTH`` (default 1) is only for bits that are stable
+while they are read, such as the BIST status. ``aec_reset_sync`` (``clk``, ``rst_n``,
 ``test_mode``, ``rst_n_out``) releases a reset after two flops and is
 bypassed in ``test_mode``.
 
@@ -258,7 +267,7 @@ Sample interface
      - the two samples, in request order
    * - ``est_req``, ``est_index``, ``est_half``, ``est_re``, ``est_im``, ``est_ready``
      - 1, 6, 1, 20, 20, 1
-     - estimate of sample 64b + i for channels 2h and 2h + 1 from the transform, stored as sat16(rsh(v, 4))
+     - estimate of sample 64b + i for channels 2h and 2h + 1 from the transform, stored as sat16(v)
    * - ``est_done``
      - 1
      - phase A of the current block has written all its estimates
@@ -298,7 +307,7 @@ Coefficient update
      - clear G2, G3, P2 and P3
    * - ``term_valid``, ``term_re``, ``term_im``
      - 1, 20, 20
-     - s2 and s3 of one sample from the transform, before rounding
+     - s2 and s3 of one sample from the transform, before saturation
    * - ``err_valid``, ``err_value``
      - 1, 16
      - the error of the same sample; the two streams pair in order
