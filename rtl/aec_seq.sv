@@ -135,7 +135,7 @@ module aec_seq #(
   localparam int LANE_BITS = $clog2(LANES);
 
   // Wait after the last ENERGY step before the lane's ready counts
-  localparam logic [5:0] READY_GUARD = 6'd12;
+  localparam logic [5:0] READY_GUARD = 6'd2;
 
   // Wait after the last weight access before the lane's write-back flag counts
   localparam logic [5:0] WRITEBACK_GUARD = 6'd12;
@@ -254,6 +254,7 @@ module aec_seq #(
   logic        pass_active;
   logic [1:0][7:0] route_count;
   logic [7:0]  est_popped;
+  logic [6:0]  pair_sent;
 
   // Serve channel c from lane floor(c * LANES / 4)
   logic [LANE_BITS-1:0] channel_lane;
@@ -1013,7 +1014,6 @@ module aec_seq #(
   logic             err_read;
   logic [1:0]       err_count;
   logic [1:0]       pair_space;
-  logic [6:0]       pair_sent;
   logic             err_keep;
 
   assign err_keep = error_active && err_valid && block_coef_en;

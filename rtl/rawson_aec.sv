@@ -527,6 +527,7 @@ module rawson_aec #(
   aec_fft u_fft (
     .clk         (fft_clk),
     .rst_n       (core_rst_n),
+    .scan_en     (scan_en),
     .cmd_start   (fft_start),
     .cmd_bank    (fft_bank),
     .cmd_inverse (fft_inverse),
