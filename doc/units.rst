@@ -41,7 +41,7 @@ The layout scripts find units and macros by these names, so keep them.
      - the kit's SRAM inside each SRAM wrapper
    * - ``u_cell``
      - the kit's cell inside ``aec_clock_gate``
-   * - ``gate_*``
+   * - ``gate_*``, ``gen_lane[l].gate_lane``
      - the unit clock gates in ``rawson_aec``
 
 Wrappers
@@ -192,6 +192,9 @@ Transform engine
    * - Port
      - Width
      - Function
+   * - ``scan_en``
+     - 1
+     - test enable of the word clock gates
    * - ``cmd_start``, ``cmd_bank``, ``cmd_inverse``, ``cmd_scaled``
      - 1 each
      - start a transform of one bank
@@ -200,20 +203,43 @@ Transform engine
      - running, and a one-cycle pulse at the end
    * - ``ld_en``, ``ld_bank``, ``ld_index``, ``ld_re0``, ``ld_re1``
      - 2, 1, 7, 20, 20
-     - time load of samples i and i + 1 (each with its enable, imaginary part zero)
+     - time load of samples i and i + 1 (each with its enable, imaginary part
+       zero), with i even when both enables are set
    * - ``sw_en[b]``, ``sw_bin[b]``, ``sw_add[b]``, ``sw_a_en[b]``, ``sw_a_re[b]``,
        ``sw_a_im[b]``, ``sw_b_en[b]``, ``sw_b_re[b]``, ``sw_b_im[b]``
-     - one port for each bank b
-     - spectrum write of one bin word (add mode at most once every 4 cycles on a port)
+     - 1, 6, 1, 1, 20, 20, 1, 20, 20 for each bank b
+     - spectrum write of one bin word, at most once every 2 cycles on a port
+       and once every 4 cycles in add mode
    * - ``rd_en``, ``rd_bank``, ``rd_spectrum``, ``rd_index``
      - 1, 1, 1, 7
-     - read of bin word k, or of samples i and i + 1
+     - read of bin word k, or of samples i and i + 1 with i even
    * - ``rd_valid``, ``rd_re0``, ``rd_im0``, ``rd_re1``, ``rd_im1``
      - 1, 20 each
-     - read data, 2 cycles after ``rd_en``
+     - read data, 2 cycles after ``rd_en``; a spectrum read returns its bin
+       word in ``rd_re0`` and ``rd_im0`` and nothing in the other two
 
-No load or spectrum write may reach the bank that is being transformed, and
-the engine asserts so.
+A transform takes 454 cycles from ``cmd_start`` to ``done``. ``busy`` is high
+from the next cycle until ``done``, and in the cycle of ``done`` the bank holds
+the result, so a read or a new start may follow at once. A start first waits
+for the spectrum writes into its bank that are still in progress. The other
+bank stays free for loads, spectrum writes and reads during a transform.
+
+A load lands in the cycle after the request, a spectrum write takes the two
+cycles after it, and an add-mode write reads the two words in the two cycles
+after the request and writes them in the two cycles after that. Issue a read
+of a bank 1 cycle after a load into it, 2 cycles after a spectrum write and
+4 cycles after an add-mode write, or later.
+
+The engine asserts that no load, spectrum write or read reaches the bank that
+is being transformed, that no read comes before the writes into its bank have
+landed, that the spacing of spectrum writes is kept, that pair indices are
+even, and that two writes never meet in one half of a bank.
+
+Every bank word has its own clock gate, with ``scan_en`` on its test enable.
+``busy``, ``done`` and ``rd_valid`` are registers of the engine's gated clock,
+so keep that clock running until ``done`` or the last ``rd_valid`` has been
+seen and for one cycle after it, or the pulse stays high while the clock is
+stopped.
 
 Delay lines
 -----------
@@ -247,6 +273,12 @@ Sample interface
    * - Port
      - Width
      - Function
+   * - ``clk``, ``free_clk``
+     - 1, 1
+     - the unit's gated clock, and the free-running ``clk`` for the west capture registers
+   * - ``clock_request``
+     - 1
+     - enable of the unit's clock gate, high while a strobe, request or clear is under way
    * - west and east ports
      -
      - as in the interface specification
@@ -256,6 +288,10 @@ Sample interface
    * - ``restart``
      - 1
      - restart the sample count and the output mute
+   * - ``block_start``
+     - 1
+     - the sequencer starts phase A of the block that has just ended, which
+       the window, estimate and error requests then address
    * - ``block_end``, ``sample_count``
      - 1, 32
      - pulse once sample 64b + 63 is in the rings, and the count of accepted samples
@@ -287,11 +323,104 @@ Sample interface
 A request is taken in a cycle where it and its ready are both high. The
 strobe's own accesses go first.
 
+An ``in_strobe`` is captured at the west edge and reaches the register in the
+middle of the die one cycle later, where ``accept`` decides whether it counts.
+The strobe then reads sample n - 66 in the next two cycles and writes sample n
+in the two after, so ``err_ready`` is low for four cycles and ``win_ready``
+and ``est_ready`` for three. The read data passes one register on its way
+east, and ``out_strobe`` follows ``in_strobe`` by exactly 8 cycles.
+``block_end`` comes 7 cycles after the strobe of sample 64b + 63. Read data
+of the window and error requests arrives 4 cycles after the request is
+taken, one each a cycle at most. The error is sat16(d - y), computed from
+the two rings in the same cycle.
+
+``late`` is checked at every strobe from sample 66 on. It pulses when the
+estimates of the block that the outgoing sample belongs to have not been
+finished (``est_done``) since that block ended, so a skipped block also
+sets STATUS.LATE when its samples leave.
+
+Sequencer
+---------
+
+``aec_seq`` runs on its own gated clock, which it keeps running with
+``clock_request`` while it is busy and while ``block_end``,
+``clear_request`` or ``bist_request`` is high. It gives the clock-gate
+enables of the other units (all of them during a clear and during BIST,
+the lanes, delay lines, transform engine and basis in phase A, and in phase
+B the transform engine, delay lines, coefficient update and only the lane of
+the current channel). The register file, the memory BIST and the west
+capture registers run on the free clock.
+
+Phase A loads x into bank 0, transforms it while x squared loads into bank
+1, and so on, so that the three forward transforms run back to back and the
+spectrum reads for the delay lines overlap the next transform. The filter
+pass (two passes at LANES = 2, the second adding its channels into the
+banks) is followed by the inverse transform of bank 0 and then of bank 1,
+and the estimates of bank 0 are written while bank 1 transforms. Phase B
+uses bank 0 for the filtered terms and the constraint's weights, and bank 1
+for the error and the constraint's forward transform. The constraint reads
+samples 0 to 63 of bank 0 after the inverse transform and loads their real
+parts into bank 1, then loads zeros at 64 to 127.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Port
+     - Width
+     - Function
+   * - ``status_ready``, ``status_busy``, ``status_bist``, ``overrun``
+     - 1 each
+     - STATUS bits, and a pulse for each skipped block
+   * - ``block_count``
+     - 32
+     - blocks whose phase B has ended since the last start-up clear
+   * - ``block_adapt_en``, ``block_coef_en``
+     - 1, 1
+     - ADAPT_EN and COEF_EN latched at the start of phase A, used by the
+       sequencer, the lanes and the coefficient update for the whole block
+   * - ``clear_en``, ``clear_samples``, ``clear_addr``, ``coef_clear``
+     - 1, 1, 9, 1
+     - the clear of the lanes and delay lines, of the sample rings (start-up
+       clear only), and of a2 and a3
+   * - ``bist_request``, ``bist_grant``, ``bist_end``
+     - 1 each
+     - ``bist_grant`` is a one-cycle pulse 16 cycles after the request is
+       accepted, so that the last accepted strobe has left the sample SRAMs
+   * - ``word_re``, ``word_im``
+     - 20, 20
+     - the registered spectrum read, shared by ``dw_re``, ``e_re`` and ``cw_re``
+   * - ``term_valid``, ``term_re``, ``term_im``, ``coef_err_valid``, ``coef_err_value``
+     - 1, 20, 20, 1, 16
+     - one filtered-term sample and its error, together, at most once every
+       4 cycles, to the coefficient update
+
+A block that ends while the sequencer is not idle is skipped. A
+``block_end`` and a held ``clear_request`` in the same idle cycle start the
+block, and the clear follows its phase B. WREAD steps go out every other
+cycle, because a spectrum write can take two cycles of its bank port. Before
+the UPDATE steps of a bin word the sequencer waits for the lane's ``ready``,
+from 2 cycles after the last ENERGY step on, and before the constraint and
+the next channel for ``writeback_busy`` low, from 12 cycles after the last
+UPDATE step or constrained weight on.
+
 Basis
 -----
 
-``aec_basis`` takes ``in_valid``, ``in_x0``, ``in_x1`` and gives, a fixed
-number of cycles later, ``out_valid`` with x1, x2 and x3 of both samples.
+``aec_basis`` gives x1, x2 and x3 of both samples exactly 3 cycles after
+``in_valid``.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Port
+     - Width
+     - Function
+   * - ``in_valid``, ``in_x0``, ``in_x1``
+     - 1, 16, 16
+     - two reference samples
+   * - ``out_valid``, ``out_x1``, ``out_x2``, ``out_x3``
+     - 1, 32, 32, 32
+     - the three terms, sample ``in_x0`` in bits 15:0 and ``in_x1`` in bits 31:16
 
 Coefficient update
 ------------------
