@@ -1,7 +1,7 @@
 // Rawson-AEC top level
 
 module rawson_aec #(
-  parameter int LANES = 4
+  parameter int LANES = 2
 ) (
   input  logic        clk,
   input  logic        rst_n,
