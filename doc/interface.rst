@@ -238,6 +238,10 @@ Where requests meet
        or error accesses in the same cycle
      - the strobe's accesses go first and the sequencer's wait. The results
        are the same, only phase A or B takes a few cycles longer
+   * - a block ends in the same cycle in which a held CTRL.CLEAR would start
+     - the block runs first, and the clear follows the end of its phase B
+   * - ``in_strobe`` in the cycle in which READY rises or falls
+     - the strobe counts if READY is 1 in the cycle after ``in_strobe``
    * - BIST request while a phase or clear is running
      - held until the sequencer is idle, then accepted
    * - ``in_strobe`` during BIST

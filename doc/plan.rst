@@ -462,8 +462,11 @@ sit on early branches, about 1.0 ns (slow corner) ahead of the registers
 around them, because the SRAM inputs need 0.85 to 1.08 ns of hold at the slow
 corner. Hold cells cover what the lead leaves at either corner.
 
-Each unit has a clock gate (sg13g2_slgcp_1) behind ``aec_clock_gate`` with
-``scan_en`` on its test enable. Scan is mux-D: flip-flops are swapped for
+Each datapath unit has a clock gate (sg13g2_slgcp_1) behind
+``aec_clock_gate`` with ``scan_en`` on its test enable, and the transform
+engine gates each bank word on its own. The register file, the memory BIST,
+the APB slave and the TAP have no unit clock gate, because they hold
+synchronizers that must see every cycle of their clock. Scan is mux-D: flip-flops are swapped for
 scan flip-flops after the floorplan and stitched by location after global
 placement into 16 chains, 15 on ``clk`` and one on ``pclk``. The TAP and the
 first stage of each synchronizer are left out. In ``test_mode`` the reset
