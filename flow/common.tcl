@@ -1,0 +1,47 @@
+# Rawson-AEC flow helpers
+
+source flow/settings.tcl
+set flow_dir $::env(FLOW_DIR)
+set_thread_count $threads
+
+# Read the libraries and a saved stage
+proc load_stage {name} {
+  global flow_dir slow_libs rc_script min_routing_layer max_routing_layer layer_adjustments dont_use_cells
+  foreach lib $slow_libs {
+    read_liberty $lib
+  }
+  read_db $flow_dir/$name.odb
+  read_flow_constraints
+  source $rc_script
+  set_routing_layers -signal $min_routing_layer-$max_routing_layer
+  foreach {layer adjustment} $layer_adjustments {
+    set_global_routing_layer_adjustment $layer $adjustment
+  }
+  set_dont_use $dont_use_cells
+}
+
+# Read the functional constraints for the layout
+# Free the scan enable, which the functional mode holds at 0, so that repair
+# also sees the shift paths from each flip-flop to the next in its chain.
+proc read_flow_constraints {} {
+  read_sdc constraints/func.sdc
+  unset_case_analysis [get_ports scan_en]
+}
+
+# Save a stage
+proc save_stage {name} {
+  global flow_dir
+  write_db $flow_dir/$name.odb
+  puts "saved $flow_dir/$name.odb"
+}
+
+# Whether a flip-flop stays out of the scan chains
+proc scan_excluded {name} {
+  global scan_exclude
+  foreach pattern $scan_exclude {
+    if {[string match $pattern $name]} {
+      return 1
+    }
+  }
+  return 0
+}

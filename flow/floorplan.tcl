@@ -1,0 +1,134 @@
+# Rawson-AEC floorplan
+
+source flow/common.tcl
+
+# Netlist
+read_lef $tech_lef
+read_lef $cell_lef
+foreach lef $macro_lefs {
+  read_lef $lef
+}
+foreach lib $slow_libs {
+  read_liberty $lib
+}
+read_verilog $flow_dir/synth/rawson_aec.v
+link_design rawson_aec
+read_flow_constraints
+source $rc_script
+
+# Sum the cell and macro areas
+set block [ord::get_db_block]
+set dbu [$block getDbUnitsPerMicron]
+set cell_area 0.0
+set macro_area 0.0
+set scan_growth 0.0
+set db [ord::get_db]
+foreach inst [$block getInsts] {
+  set master [$inst getMaster]
+  set area [expr {double([$master getWidth]) * [$master getHeight] / $dbu / $dbu}]
+  if {[$master isBlock]} {
+    set macro_area [expr {$macro_area + $area}]
+    continue
+  }
+  set cell_area [expr {$cell_area + $area}]
+  if {[dict exists $scan_masters [$master getName]] && ![scan_excluded [string map {\\ {}} [$inst getName]]]} {
+    set scan_master [$db findMaster [dict get $scan_masters [$master getName]]]
+    set scan_area [expr {double([$scan_master getWidth]) * [$scan_master getHeight] / $dbu / $dbu}]
+    set scan_growth [expr {$scan_growth + $scan_area - $area}]
+  }
+}
+set spare_area 0.0
+foreach name $spare_masters {
+  set master [$db findMaster $name]
+  set spare_area [expr {$spare_area + double([$master getWidth]) * [$master getHeight] / $dbu / $dbu}]
+}
+set spare_area [expr {$spare_area * $spare_cluster_estimate}]
+set placed_area [expr {$cell_area + $scan_growth + $spare_area}]
+puts [format "cells %.0f um2, scan flip-flops %+.0f um2, spares %.0f um2, macros %.0f um2" \
+  $cell_area $scan_growth $spare_area $macro_area]
+
+# Size the core in whole rows and sites
+foreach lib [$db getLibs] {
+  if {[set found [$lib findSite $site]] ne "NULL"} {
+    set site_master $found
+  }
+}
+set row_height [expr {double([$site_master getHeight]) / $dbu}]
+set site_width [expr {double([$site_master getWidth]) / $dbu}]
+set core_area [expr {($placed_area + $macro_area) / $utilization}]
+set core_rows [expr {int(round(sqrt($core_area / $aspect_ratio) / $row_height))}]
+set core_height [expr {$core_rows * $row_height}]
+set core_sites [expr {int(round($core_height * $aspect_ratio / $site_width))}]
+set core_width [expr {$core_sites * $site_width}]
+puts [format "core %.2f x %.2f um (%d rows), %.3f mm2 for %.3f mm2 placed" \
+  $core_width $core_height $core_rows [expr {$core_width * $core_height / 1e6}] [expr {($placed_area + $macro_area) / 1e6}]]
+
+set margin_x [expr {ceil($core_margin / $site_width) * $site_width}]
+set margin_y [expr {ceil($core_margin / $row_height) * $row_height}]
+initialize_floorplan -site $site \
+  -die_area [list 0 0 [expr {$core_width + 2 * $margin_x}] [expr {$core_height + 2 * $margin_y}]] \
+  -core_area [list $margin_x $margin_y [expr {$margin_x + $core_width}] [expr {$margin_y + $core_height}]]
+
+# Tracks
+foreach layer {Metal1 Metal2 Metal3 Metal4 Metal5} {
+  make_tracks $layer -x_offset 0 -x_pitch $track_pitch_x -y_offset 0 -y_pitch $track_pitch_y
+}
+make_tracks TopMetal1 -x_offset 1.64 -x_pitch 2.28 -y_offset 1.64 -y_pitch 2.28
+make_tracks TopMetal2 -x_offset 2.0 -x_pitch 4.0 -y_offset 2.0 -y_pitch 4.0
+
+# Macros
+source flow/macros.tcl
+set core [$block getCoreArea]
+
+# Cut the rows around the macros and their halos
+# Rows are cut here rather than by the stock command, which also drops the
+# strips of two rows between back-to-back macros.
+set halo_x [expr {round($macro_halo_x * $dbu)}]
+set halo_y [expr {round($macro_halo_y * $dbu)}]
+set least_width [expr {round($row_min_width * $dbu)}]
+set macro_boxes {}
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] isBlock]} {
+    set box [$inst getBBox]
+    lappend macro_boxes [list [expr {[$box xMin] - $halo_x}] [expr {[$box yMin] - $halo_y}] \
+      [expr {[$box xMax] + $halo_x}] [expr {[$box yMax] + $halo_y}]]
+  }
+}
+set pieces 0
+foreach row [$block getRows] {
+  set box [$row getBBox]
+  set blocked {}
+  foreach macro $macro_boxes {
+    lassign $macro x0 y0 x1 y1
+    if {$y0 < [$box yMax] && [$box yMin] < $y1} {
+      lappend blocked [list $x0 $x1]
+    }
+  }
+  if {![llength $blocked]} {
+    continue
+  }
+  set row_site [$row getSite]
+  set site_step [$row_site getWidth]
+  set orient [$row getOrient]
+  set name [$row getName]
+  set free_from [$box xMin]
+  set row_end [$box xMax]
+  set row_y [$box yMin]
+  odb::dbRow_destroy $row
+  lappend blocked [list $row_end $row_end]
+  foreach span [lsort -integer -index 0 $blocked] {
+    lassign $span x0 x1
+    set low [expr {[$core xMin] + ($free_from - [$core xMin] + $site_step - 1) / $site_step * $site_step}]
+    set sites [expr {(min($x0, $row_end) - $low) / $site_step}]
+    if {$sites * $site_step >= $least_width} {
+      odb::dbRow_create $block ${name}_$pieces $row_site $low $row_y $orient HORIZONTAL $sites $site_step
+      incr pieces
+    }
+    set free_from [expr {max($free_from, $x1)}]
+  }
+}
+
+# Pins
+source flow/pins.tcl
+
+save_stage 1_floorplan

@@ -1,0 +1,83 @@
+# Rawson-AEC power grid
+
+source flow/common.tcl
+load_stage 2_scan
+set block [ord::get_db_block]
+set dbu [$block getDbUnitsPerMicron]
+
+# Supply nets
+add_global_connection -net VDD -pin_pattern {^VDD$} -power
+add_global_connection -net VSS -pin_pattern {^VSS$} -ground
+add_global_connection -net VDD -pin_pattern {^VDD!$}
+add_global_connection -net VDD -pin_pattern {^VDDARRAY!$}
+add_global_connection -net VSS -pin_pattern {^VSS!$}
+global_connect
+set_voltage_domain -name CORE -power VDD -ground VSS
+
+# Space the TopMetal2 straps so that the outer pairs lie along the north and
+# south core edges
+set core [$block getCoreArea]
+set core_height [expr {double([$core dy]) / $dbu}]
+set topmetal2_span [expr {$core_height - 2 * $topmetal2_edge - 2 * $topmetal2_width - $topmetal2_width}]
+set topmetal2_pairs [expr {int(round($topmetal2_span / $topmetal2_pitch)) + 1}]
+set topmetal2_step [expr {floor(100 * $topmetal2_span / ($topmetal2_pairs - 1)) / 100}]
+
+# Core grid
+# The rail vias to TopMetal1 are kept narrow, since their stacks block the
+# vertical signal tracks of Metal2 and Metal4 on every row.
+define_pdn_grid -name core -voltage_domains CORE -starts_with POWER
+add_pdn_stripe -grid core -layer Metal1 -width $rail_width -followpins
+add_pdn_stripe -grid core -layer TopMetal1 -width $topmetal1_width -pitch $topmetal1_pitch -offset $topmetal1_offset
+add_pdn_stripe -grid core -layer TopMetal2 -width $topmetal2_width -spacing $topmetal2_width \
+  -pitch $topmetal2_step -offset [expr {$topmetal2_edge + $topmetal2_width / 2}] -number_of_straps [expr {2 * $topmetal2_pairs}]
+add_pdn_connect -grid core -layers {Metal1 TopMetal1} -max_columns $rail_via_columns
+add_pdn_connect -grid core -layers {TopMetal1 TopMetal2}
+
+# SRAM grid
+# Metal5 straps cross the Metal4 supply pins of every SRAM, both the
+# periphery's VDD! and the array's VDDARRAY!, and join the TopMetal1 straps.
+define_pdn_grid -name sram -macro -cells {RM_IHPSG13_1P_.*} -grid_over_boundary
+add_pdn_stripe -grid sram -layer Metal5 -width $sram_metal5_width -pitch $sram_metal5_pitch -offset $sram_metal5_offset
+add_pdn_connect -grid sram -layers {Metal4 Metal5}
+add_pdn_connect -grid sram -layers {Metal5 TopMetal1}
+
+pdngen -dont_add_pins
+
+# Check that every supply pin reaches the grid
+check_power_grid -net VDD -floorplanning -dont_require_terminals
+check_power_grid -net VSS -floorplanning -dont_require_terminals
+
+# Feed points
+# Each point lies on the net's TopMetal2 strap nearest the edge.
+set core_x0 [expr {double([$core xMin]) / $dbu}]
+set core_width [expr {double([$core dx]) / $dbu}]
+set sources [open $flow_dir/power_sources.toml w]
+foreach net_name {VDD VSS} {
+  set low 1e12
+  set high -1e12
+  foreach swire [[$block findNet $net_name] getSWires] {
+    foreach box [$swire getWires] {
+      if {[$box isVia] || [[$box getTechLayer] getName] ne "TopMetal2" || [$box getDX] < [$box getDY]} {
+        continue
+      }
+      set y [expr {([$box yMin] + [$box yMax]) / 2.0 / $dbu}]
+      set low [expr {min($low, $y)}]
+      set high [expr {max($high, $y)}]
+    }
+  }
+  set points {}
+  foreach {net edge sixths} $feed_points {
+    if {$net ne $net_name} {
+      continue
+    }
+    foreach sixth $sixths {
+      set x [expr {$core_x0 + $core_width * $sixth / 6.0}]
+      lappend points [format {["TopMetal2", %.2f, %.2f]} $x [expr {$edge eq "north" ? $high : $low}]]
+    }
+  }
+  puts $sources "sources.$net_name = \[[join $points {, }]\]"
+  puts "feed points of $net_name: [join $points {, }]"
+}
+close $sources
+
+save_stage 3_power

@@ -1,0 +1,127 @@
+# Rawson-AEC flow settings
+
+# Kit
+set platform_dir $::env(FLOW_HOME)/platforms/ihp-sg13g2
+set sram_dir $::env(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram
+set tech_lef $platform_dir/lef/sg13g2_tech.lef
+set cell_lef $platform_dir/lef/sg13g2_stdcell.lef
+set macro_names {RM_IHPSG13_1P_512x64_c2_bm_bist RM_IHPSG13_1P_256x32_c2_bm_bist}
+set macro_lefs [lmap name $macro_names { string cat $sram_dir/lef/$name.lef }]
+set slow_libs [list $platform_dir/lib/sg13g2_stdcell_slow_1p08V_125C.lib]
+foreach name $macro_names {
+  lappend slow_libs $sram_dir/lib/${name}_slow_1p08V_125C.lib
+}
+set rc_script $platform_dir/setRC.tcl
+set site CoreSite
+set threads 8
+
+# Synthesis
+# Scan flip-flops come in after the floorplan, clock gates only where the RTL
+# instantiates them, and every register keeps a reset pin.
+set dont_use_cells {
+  sg13g2_sdf* sg13g2_dfrbp_* sg13g2_lgcp_1 sg13g2_sighold sg13g2_dl*
+  sg13g2_ebufn_* sg13g2_einvn_* sg13g2_antennanp sg13g2_fill_* sg13g2_decap_*
+}
+
+# Floorplan
+# The core is sized for the cells as placed (the netlist, scan flip-flops and
+# spare clusters) and the macros at the target utilization and aspect ratio.
+set utilization 0.63
+set aspect_ratio 1.6
+set core_margin 10.0
+set spare_cluster_estimate 880
+
+# Macro rows
+# Each macro row spans whole cell rows with a gap of under 2 um at both long
+# edges. Back-to-back rows, and the outer rows and the core edge, are apart by
+# a strip of two cell rows. Macros of a pair stand a few sites apart.
+set macro_row_gap 0.5
+set strip_rows 2
+set pair_gap 2.88
+set macro_halo_x 1.44
+set macro_halo_y 0.5
+set row_min_width 10.0
+
+# Tracks
+# Metal1 to Metal5 take the cells' own grid of 0.48 um across and 0.42 um up.
+set track_pitch_x 0.48
+set track_pitch_y 0.42
+
+# Pins
+set pin_layer_horizontal Metal3
+set pin_layer_vertical Metal2
+set pin_edge_margin 20.0
+
+# Scan
+# Every flip-flop becomes its scan twin but those of the TAP, whose clock has
+# no chain, and the first stage of each synchronizer.
+set scan_masters {
+  sg13g2_dfrbpq_1 sg13g2_sdfrbpq_1
+  sg13g2_dfrbpq_2 sg13g2_sdfrbpq_2
+}
+set scan_exclude {u_tap.* *.stage1_q*}
+set scan_chains_core 15
+set scan_chains_apb 1
+set scan_band_height 40.0
+
+# Power grid
+# Metal1 rails join TopMetal1 straps running up and down, and these join
+# TopMetal2 straps running across. Metal5 straps cross the Metal4 supply pins
+# of every SRAM and join TopMetal1 above it. The core has no Metal5 straps of
+# its own, since the rails' via stacks to TopMetal1 cannot pass them. Each
+# rail is fed at five points on its TopMetal2 straps nearest the north and
+# south core edges, at one sixth to five sixths of the width.
+set rail_width 0.44
+set sram_metal5_width 2.0
+set sram_metal5_pitch 12.0
+set sram_metal5_offset 2.0
+set topmetal1_width 4.0
+set topmetal1_pitch 80.0
+set topmetal1_offset 20.0
+set topmetal2_width 8.0
+set topmetal2_pitch 80.0
+set topmetal2_edge 2.0
+set rail_via_columns 4
+set feed_points {
+  VDD north {1 3 5}
+  VDD south {2 4}
+  VSS north {2 4}
+  VSS south {1 3 5}
+}
+
+# Routing layers and global placement
+# Metal1 stays within the cells, signals use Metal2 to Metal5. The routing
+# resources left to the global router fall with the crowding of the lower
+# layers by cell pins.
+set min_routing_layer Metal2
+set max_routing_layer Metal5
+set layer_adjustments {Metal2 0.65 Metal3 0.5 Metal4 0.15 Metal5 0.15}
+set place_density 0.70
+
+# Spares
+# A cluster is a flip-flop with reset, a NAND2, a NOR2, an inverter and a
+# MUX2, whose inputs are tied, beside a tie-low and a tie-high cell. Clusters
+# line both long edges of every macro, staggered between the two edges, and
+# fill the rest of the core until every point lies within reach of one.
+set spare_ties {
+  low sg13g2_tielo L_LO
+  high sg13g2_tiehi L_HI
+}
+set spare_cells {
+  flop sg13g2_dfrbpq_1 {D low CLK low RESET_B high}
+  mux sg13g2_mux2_1 {A0 low A1 low S low}
+  nand sg13g2_nand2_1 {A low B low}
+  nor sg13g2_nor2_1 {A low B low}
+  inv sg13g2_inv_1 {A low}
+}
+set spare_masters {}
+foreach {kind master pin} $spare_ties {
+  lappend spare_masters $master
+}
+foreach {kind master pins} $spare_cells {
+  lappend spare_masters $master
+}
+set spare_edge_pitch 60.0
+set spare_reach 100.0
+set spare_margin 10.0
+set spare_sample_step 10.0
