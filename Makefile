@@ -1,0 +1,94 @@
+# Rawson-AEC build
+
+LANES ?= 4
+FLOW_DIR := build/flow
+PYTHON ?= python3
+OPENROAD ?= openroad
+
+include tools/tools.mk
+
+RTL := $(sort $(wildcard rtl/*.sv))
+NETLIST := $(FLOW_DIR)/synth/rawson_aec.v
+PLACED_DEF := $(FLOW_DIR)/rawson_aec.def
+KIT_LEFS := $(FLOW_HOME)/platforms/ihp-sg13g2/lef/sg13g2_tech.lef \
+  $(FLOW_HOME)/platforms/ihp-sg13g2/lef/sg13g2_stdcell.lef \
+  $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram/lef/RM_IHPSG13_1P_512x64_c2_bm_bist.lef \
+  $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram/lef/RM_IHPSG13_1P_256x32_c2_bm_bist.lef
+
+.PHONY: synth floorplan scan power global spares stitch place place-checks check-floorplan check-spares place-early place-image FORCE
+
+# Content stamps
+# A stamp holds the hash of a file and is rewritten only when the hash
+# changes, so a stage is redone when the content of its inputs changes, not
+# their dates.
+STAMPS := $(FLOW_DIR)/stamps
+stamp = $(patsubst %,$(STAMPS)/%.sha,$(1))
+
+$(STAMPS)/%.sha: % FORCE
+	@mkdir -p $(dir $@)
+	@sha256sum $< | cut -d ' ' -f 1 > $@.new
+	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
+
+$(STAMPS)/lanes: FORCE
+	@mkdir -p $(dir $@)
+	@echo $(LANES) | cmp -s - $@ || echo $(LANES) > $@
+
+FORCE:
+
+# Synthesis
+synth: $(NETLIST)
+
+$(NETLIST): $(call stamp,$(RTL) tools/synth.tcl flow/settings.tcl constraints/func.sdc) $(STAMPS)/lanes
+	@mkdir -p $(dir $@)
+	@echo "synthesis at LANES=$(LANES)"
+	@$(SYNTH_RUN) $(FLOW_DIR)/synth $(LANES) $(RTL) > $(FLOW_DIR)/synth/synth.log 2>&1 \
+	  || { tail -20 $(FLOW_DIR)/synth/synth.log; exit 1; }
+	@cat $(FLOW_DIR)/synth/units.tsv
+
+# Layout stages
+# Each stage reads the database of the one before and saves its own.
+FLOW_COMMON := flow/common.tcl flow/settings.tcl constraints/func.sdc
+
+define stage
+$(FLOW_DIR)/$(1).odb: $(call stamp,$(2) $(FLOW_COMMON))
+	@echo "layout stage $(1)"
+	@FLOW_DIR=$(FLOW_DIR) $(PNR_RUN) $(firstword $(filter flow/%,$(2))) > $(FLOW_DIR)/$(1).log 2>&1 \
+	  || { tail -20 $(FLOW_DIR)/$(1).log; exit 1; }
+endef
+
+$(eval $(call stage,1_floorplan,flow/floorplan.tcl flow/macros.tcl flow/pins.tcl $(NETLIST)))
+$(eval $(call stage,2_scan,flow/scan_swap.tcl $(FLOW_DIR)/1_floorplan.odb))
+$(eval $(call stage,3_power,flow/power.tcl $(FLOW_DIR)/2_scan.odb))
+$(eval $(call stage,4_global,flow/place_global.tcl $(FLOW_DIR)/3_power.odb))
+$(eval $(call stage,5_spares,flow/spares.tcl $(FLOW_DIR)/4_global.odb))
+$(eval $(call stage,6_stitch,flow/scan_stitch.tcl $(FLOW_DIR)/5_spares.odb))
+$(eval $(call stage,7_detail,flow/place_detail.tcl $(FLOW_DIR)/6_stitch.odb))
+
+$(PLACED_DEF): $(FLOW_DIR)/7_detail.odb
+
+floorplan: $(FLOW_DIR)/1_floorplan.odb
+scan: $(FLOW_DIR)/2_scan.odb
+power: $(FLOW_DIR)/3_power.odb
+global: $(FLOW_DIR)/4_global.odb
+spares: $(FLOW_DIR)/5_spares.odb
+stitch: $(FLOW_DIR)/6_stitch.odb
+place: $(FLOW_DIR)/7_detail.odb
+
+# Placement checks
+place-checks: check-floorplan check-spares
+
+check-floorplan: $(PLACED_DEF)
+	$(PYTHON) scripts/check_floorplan.py $(PLACED_DEF) $(addprefix --lef ,$(KIT_LEFS))
+
+check-spares: $(PLACED_DEF)
+	$(PYTHON) scripts/check_spares.py $(PLACED_DEF) $(addprefix --lef ,$(KIT_LEFS))
+
+# Early sign-off of the placed design: constraints in every mode and corner
+place-early: $(PLACED_DEF)
+	signoff run signoff/rawson_aec.toml --early $(PLACED_DEF)
+
+# Picture of the placed design
+place-image: $(FLOW_DIR)/placed.png
+
+$(FLOW_DIR)/placed.png: $(PLACED_DEF) scripts/place_image.tcl
+	QT_QPA_PLATFORM=offscreen PLACED_DEF=$(PLACED_DEF) IMAGE=$@ $(OPENROAD) -exit scripts/place_image.tcl
