@@ -127,7 +127,7 @@ module aec_sram_256x32 (
   // Check one access per cycle
   always_ff @(posedge clk) begin
     if (rst_n) begin
-      assert (!(rd_en && wr_en)) else $error("aec_sram_256x32: read and write in one cycle");
+      assert (!(rd_en && wr_en));
     end
   end
 

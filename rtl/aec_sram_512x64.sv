@@ -109,7 +109,7 @@ module aec_sram_512x64 (
   // Check one access per cycle
   always_ff @(posedge clk) begin
     if (rst_n) begin
-      assert (!(rd_en && wr_en)) else $error("aec_sram_512x64: read and write in one cycle");
+      assert (!(rd_en && wr_en));
     end
   end
 

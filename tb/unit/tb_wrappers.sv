@@ -106,6 +106,19 @@ module tb_wrappers;
     @(posedge clk);
     #1 check(sync_q == 1'b1, "synchronizer after two edges");
 
+    // Drive a read and a write together on request, which the wrapper assertion must stop
+    if ($test$plusargs("collide")) begin
+      $display("wrappers: read and write in one cycle, expecting the assertion to fail");
+      @(negedge clk);
+      rd_en = 1'b1;
+      wr_en = 1'b1;
+      @(negedge clk);
+      rd_en = 1'b0;
+      wr_en = 1'b0;
+      $display("FAIL tb_wrappers: the access assertion did not fire");
+      $fatal(1);
+    end
+
     $display("wrappers: reset bypass");
     test_mode = 1'b1;
     #1 check(reset_out == 1'b1, "bypass follows pin high");
@@ -113,8 +126,12 @@ module tb_wrappers;
     #1 check(reset_out == 1'b0, "bypass follows pin low");
     check(fail_wide == 1'b0 && fail_narrow == 1'b0, "no BIST fail");
 
-    if (errors == 0) $display("PASS tb_wrappers");
-    else $display("FAIL tb_wrappers (%0d errors)", errors);
+    if (errors == 0) begin
+      $display("PASS tb_wrappers");
+    end else begin
+      $display("FAIL tb_wrappers (%0d errors)", errors);
+      $fatal(1);
+    end
     $finish;
   end
 
