@@ -471,3 +471,152 @@ toggle and reads DONE, RUNNING and the 24 fail bits through synchronizers.
 ``aec_mbist`` asks the sequencer with ``bist_request``, runs when it gets
 ``bist_grant``, drives the shared BIST bus and signals ``bist_end``, after
 which the sequencer runs the start-up clear.
+
+``aec_apb`` runs on ``pclk`` and takes the APB reset after its synchronizer.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Port
+     - Width
+     - Function
+   * - ``pclk``, ``presetn``
+     - 1, 1
+     - APB clock and synchronized APB reset
+   * - ``core_rst_n``
+     - 1
+     - synchronized core reset, read through a synchronizer as the core state
+   * - ``apb_addr``, ``apb_sel``, ``apb_write``, ``apb_wdata``
+     - 12, 1, 1, 32
+     - from the ports of the same names
+   * - ``apb_rdata``, ``apb_ready``, ``apb_slverr``
+     - 32, 1, 1
+     - to the ports of the same names, each from a flip-flop
+   * - ``req``
+     - 1
+     - to ``aec_regs``, four-phase request
+   * - ``req_addr``, ``req_write``, ``req_wdata``
+     - 10, 1, 32
+     - to ``aec_regs``, the held transfer (byte address bits 11 to 2)
+   * - ``ack``, ``ack_rdata``
+     - 1, 32
+     - from ``aec_regs``, acknowledge and read data
+
+The slave starts a transfer in its setup phase, so ``apb_enable`` has no
+load and stays unconnected in ``rawson_aec``. The held transfer has no reset
+and loads only when both ends of the crossing are idle. After an APB reset
+a transfer waits two ``pclk`` cycles for the core state to refill its
+synchronizer.
+
+``aec_regs`` runs on ``clk``. Its outputs are flip-flops.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Port
+     - Width
+     - Function
+   * - ``clk``, ``rst_n``
+     - 1, 1
+     - core clock and reset
+   * - ``apb_rst_n``
+     - 1
+     - synchronized APB reset, read through a synchronizer as the APB state
+   * - ``req``, ``req_addr``, ``req_write``, ``req_wdata``, ``ack``, ``ack_rdata``
+     - 1, 10, 1, 32, 1, 32
+     - the crossing with ``aec_apb``
+   * - ``adapt_en``, ``coef_en``
+     - 1, 1
+     - CTRL.ADAPT_EN and CTRL.COEF_EN
+   * - ``clear_request``
+     - 1
+     - to the sequencer, high from a write of 1 to CTRL.CLEAR until ``clear_done``
+   * - ``clear_done``
+     - 1
+     - from the sequencer, one-cycle pulse when the clear for ``clear_request`` has ended
+   * - ``mu_w``, ``mu_coef``, ``delta``, ``coef_delta``
+     - 4, 4, 32, 32
+     - MU.MU_W, MU.MU_COEF, DELTA and COEF_DELTA
+   * - ``coef_wr_en``, ``coef_wr_index``, ``coef_wr_data``
+     - 1, 3, 16
+     - to ``wr_en``, ``wr_index`` and ``wr_data`` of ``aec_coef``, one cycle
+       per APB write of A2_c or A3_c
+   * - ``coef_a2``, ``coef_a3``
+     - 64, 64
+     - from ``a2`` and ``a3`` of ``aec_coef``, channel c in bits 16c + 15 to 16c
+   * - ``status_ready``, ``status_busy``, ``status_bist``
+     - 1, 1, 1
+     - levels for STATUS.READY, STATUS.BUSY and STATUS.BIST
+   * - ``overrun``, ``late``
+     - 1, 1
+     - pulses that set STATUS.OVERRUN (sequencer) and STATUS.LATE (``late`` of
+       ``aec_samples``)
+   * - ``block_count``, ``sample_count``
+     - 32, 32
+     - read as BLOCK_COUNT and SAMPLE_COUNT
+
+A write of CTRL.CLEAR while ``clear_request`` is high changes nothing, and
+``clear_done`` wins over a write in the same cycle. An ``overrun`` or
+``late`` pulse wins over a write 1 to clear in the same cycle.
+
+``aec_tap`` runs on ``tck``. Only ``trst_n`` resets it.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Port
+     - Width
+     - Function
+   * - ``tck``, ``trst_n``, ``tms``, ``tdi``, ``tdo``, ``tdo_en``
+     - 1 each
+     - the TAP ports
+   * - ``start_toggle``
+     - 1
+     - to ``aec_mbist``, changes on every Update-DR of MBIST_CTRL with 1
+   * - ``bist_status``
+     - 26
+     - from ``aec_mbist``, synchronized into ``tck`` and captured as MBIST_STATUS
+
+``aec_mbist`` runs on ``clk``.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Port
+     - Width
+     - Function
+   * - ``clk``, ``rst_n``
+     - 1, 1
+     - core clock and reset
+   * - ``trst_n``
+     - 1
+     - the TAP reset pin, read through a synchronizer as the TAP state
+   * - ``start_toggle``
+     - 1
+     - from ``aec_tap``
+   * - ``bist_request``
+     - 1
+     - to the sequencer, held until ``bist_grant``, dropped by a TAP reset
+   * - ``bist_grant``
+     - 1
+     - from the sequencer, one-cycle pulse that starts the run
+   * - ``bist_end``
+     - 1
+     - to the sequencer, one-cycle pulse at the end of the run
+   * - ``bist_en``, ``bist_rd``, ``bist_wr``, ``bist_addr``, ``bist_pattern``,
+       ``bist_check``, ``bist_clear``
+     - 1, 1, 1, 9, 1, 1, 1
+     - the shared BIST bus to all 24 SRAM wrappers
+   * - ``bist_fail``
+     - 24
+     - from the wrappers, numbered as the fail bits of MBIST_STATUS
+   * - ``bist_status``
+     - 26
+     - to ``aec_tap``, DONE in bit 0, RUNNING in bit 1, the fail bits in 25 to 2
+
+The sequencer must keep every SRAM idle from the cycle after ``bist_grant``
+to the cycle of ``bist_end``. It may give ``bist_grant`` without a request
+pending, and the run then starts all the same. ``bist_end`` comes 5,127 cycles
+after ``bist_grant``. ``rst_n`` stops a run at once, without
+``bist_end``. A toggle only counts while the TAP is out of reset, and a
+toggle left from before a core reset starts nothing.
