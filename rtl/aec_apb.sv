@@ -6,6 +6,7 @@ module aec_apb (
   input  logic        core_rst_n,
   input  logic [11:0] apb_addr,
   input  logic        apb_sel,
+  input  logic        apb_enable,
   input  logic        apb_write,
   input  logic [31:0] apb_wdata,
   output logic [31:0] apb_rdata,
@@ -27,6 +28,8 @@ module aec_apb (
   logic       launch;
   logic       done;
   logic       refuse;
+  logic       answer_q;
+  logic       error_q;
 
   // Synchronize the core reset state and the acknowledge
   aec_sync u_core_state (
@@ -57,7 +60,7 @@ module aec_apb (
   // Decode the transfer steps
   // A selected transfer that is neither answered nor requested needs
   // service, which covers both its setup phase and a wait for idle.
-  assign need   = apb_sel & ~apb_ready & ~req;
+  assign need   = apb_sel & ~answer_q & ~req;
   assign idle   = ~req & ~ack_sync;
   assign launch = core_up & idle & need;
   assign done   = core_up & req & ack_sync;
@@ -89,21 +92,25 @@ module aec_apb (
   // Answer the bus
   always_ff @(posedge pclk or negedge presetn) begin
     if (!presetn) begin
-      apb_ready  <= 1'b0;
-      apb_slverr <= 1'b0;
-      apb_rdata  <= '0;
+      answer_q  <= 1'b0;
+      error_q   <= 1'b0;
+      apb_rdata <= '0;
     end else if (refuse) begin
-      apb_ready  <= 1'b1;
-      apb_slverr <= 1'b1;
-      apb_rdata  <= '0;
+      answer_q  <= 1'b1;
+      error_q   <= 1'b1;
+      apb_rdata <= '0;
     end else if (done) begin
-      apb_ready  <= 1'b1;
-      apb_slverr <= 1'b0;
-      apb_rdata  <= req_write ? 32'd0 : ack_rdata;
+      answer_q  <= 1'b1;
+      error_q   <= 1'b0;
+      apb_rdata <= req_write ? 32'd0 : ack_rdata;
     end else begin
-      apb_ready  <= 1'b0;
-      apb_slverr <= 1'b0;
+      answer_q  <= 1'b0;
+      error_q   <= 1'b0;
     end
   end
+
+  // Show the answer in the access phase only
+  assign apb_ready  = answer_q & apb_enable;
+  assign apb_slverr = error_q & apb_enable;
 
 endmodule

@@ -62,7 +62,7 @@ module tb_apb;
 
   aec_apb u_apb (
     .pclk (pclk), .presetn (presetn), .core_rst_n (rst_n),
-    .apb_addr (apb_addr), .apb_sel (apb_sel),
+    .apb_addr (apb_addr), .apb_sel (apb_sel), .apb_enable (apb_enable),
     .apb_write (apb_write), .apb_wdata (apb_wdata), .apb_rdata (apb_rdata),
     .apb_ready (apb_ready), .apb_slverr (apb_slverr),
     .req (req), .req_addr (req_addr), .req_write (req_write), .req_wdata (req_wdata),
