@@ -486,12 +486,13 @@ which the sequencer runs the start-up clear.
    * - ``core_rst_n``
      - 1
      - synchronized core reset, read through a synchronizer as the core state
-   * - ``apb_addr``, ``apb_sel``, ``apb_write``, ``apb_wdata``
-     - 12, 1, 1, 32
+   * - ``apb_addr``, ``apb_sel``, ``apb_enable``, ``apb_write``, ``apb_wdata``
+     - 12, 1, 1, 1, 32
      - from the ports of the same names
    * - ``apb_rdata``, ``apb_ready``, ``apb_slverr``
      - 32, 1, 1
-     - to the ports of the same names, each from a flip-flop
+     - to the ports of the same names, read data from a flip-flop, ready and
+       error from a flip-flop each, qualified by ``apb_enable``
    * - ``req``
      - 1
      - to ``aec_regs``, four-phase request
@@ -502,8 +503,8 @@ which the sequencer runs the start-up clear.
      - 1, 32
      - from ``aec_regs``, acknowledge and read data
 
-The slave starts a transfer in its setup phase, so ``apb_enable`` has no
-load and stays unconnected in ``rawson_aec``. The held transfer has no reset
+The slave starts a transfer in its setup phase and answers in the access
+phase only. The held transfer has no reset
 and loads only when both ends of the crossing are idle. After an APB reset
 a transfer waits two ``pclk`` cycles for the core state to refill its
 synchronizer.
