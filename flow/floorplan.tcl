@@ -128,6 +128,37 @@ foreach row [$block getRows] {
   }
 }
 
+# Keep the global placer out of the strips beside the macros' back edges
+# The strips hold the spare clusters that reach into the macros. Logic that
+# the placer spread there would be moved far into a channel when legalized.
+set strips 0
+foreach inst [$block getInsts] {
+  if {![[$inst getMaster] isBlock]} {
+    continue
+  }
+  set box [$inst getBBox]
+  set back_low [expr {[$inst getOrient] eq "R0" ? [$box yMax] : [$core yMin]}]
+  set back_high [expr {[$inst getOrient] eq "R0" ? [$core yMax] : [$box yMin]}]
+  foreach other [$block getInsts] {
+    set other_box [$other getBBox]
+    if {$other eq $inst || ![[$other getMaster] isBlock] || [$other_box xMin] >= [$box xMax] || [$box xMin] >= [$other_box xMax]} {
+      continue
+    }
+    if {[$inst getOrient] eq "R0" && [$other_box yMin] >= [$box yMax]} {
+      set back_high [expr {min($back_high, [$other_box yMin])}]
+    }
+    if {[$inst getOrient] eq "MX" && [$other_box yMax] <= [$box yMin]} {
+      set back_low [expr {max($back_low, [$other_box yMax])}]
+    }
+  }
+  if {$back_high - $back_low <= ($strip_rows + 1) * $row_height * $dbu} {
+    set blockage [odb::dbBlockage_create $block [$box xMin] $back_low [$box xMax] $back_high]
+    $blockage setSoft
+    incr strips
+  }
+}
+puts "strips: $strips soft blockages behind the macros"
+
 # Pins
 source flow/pins.tcl
 

@@ -7,7 +7,13 @@ load_stage 6_stitch
 estimate_parasitics -placement
 buffer_ports
 repair_design
+detailed_placement
 
+# Repair setup with ideal clocks on the legal placement
+# Long wires to and from the transform banks and the lanes' SRAM pins are
+# buffered now, so that the tree is built on a placement that meets timing.
+estimate_parasitics -placement
+repair_timing -setup
 detailed_placement
 optimize_mirroring
 check_placement -verbose

@@ -75,10 +75,10 @@ set rail_width 0.44
 set sram_metal5_width 2.0
 set sram_metal5_pitch 12.0
 set sram_metal5_offset 2.0
-set topmetal1_width 4.0
+set topmetal1_width 8.0
 set topmetal1_pitch 80.0
 set topmetal1_offset 20.0
-set topmetal2_width 8.0
+set topmetal2_width 10.0
 set topmetal2_pitch 80.0
 set topmetal2_edge 2.0
 set rail_via_columns 4
