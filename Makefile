@@ -1,7 +1,7 @@
 # Rawson-AEC build
 
 LANES ?= 4
-FLOW_DIR := build/flow
+FLOW_DIR ?= build/flow
 PYTHON ?= python3
 OPENROAD ?= openroad
 

@@ -230,35 +230,43 @@ def main():
             pin_nets[term] = net
     scan_flops = {name for name, component in layout.components.items() if component.master in SCAN_TWINS}
 
-    def reached(net, seen=None):
-        """Scan inputs and scan outputs that a net reaches, through buffers."""
+    def reached(net, inverted=0):
+        """Scan inputs and scan outputs that a net reaches through buffers and inverters, with the inversions."""
         found = []
         for inst, pin in layout.nets.get(net, []):
             if inst == "PIN":
                 if pin.startswith("scan_out"):
-                    found.append((inst, pin))
+                    found.append((inst, pin, inverted))
             elif pin == "SCD" and inst in scan_flops:
-                found.append((inst, pin))
+                found.append((inst, pin, inverted))
             elif layout.components[inst].master.startswith("sg13g2_buf_") and pin == "A":
-                found += reached(pin_nets.get((inst, "X")))
+                found += reached(pin_nets.get((inst, "X")), inverted)
+            elif layout.components[inst].master.startswith("sg13g2_inv_") and pin == "A":
+                found += reached(pin_nets.get((inst, "Y")), inverted + 1)
         return found
 
     core_chains = int(settings["scan_chains_core"])
     apb_chains = int(settings["scan_chains_apb"])
-    chains, faults = [], []
+    chains, faults, inversions = [], [], []
     for index in range(core_chains + apb_chains):
         net = pin_nets.get(("PIN", f"scan_in[{index}]"))
         members = []
+        inverted = 0
         while True:
             following = reached(net)
-            if ("PIN", f"scan_out[{index}]") in following:
+            ends = [entry for entry in following if entry[:2] == ("PIN", f"scan_out[{index}]")]
+            if ends:
+                inverted += ends[0][2]
                 break
             if len(following) != 1 or following[0][0] == "PIN":
                 faults.append(f"chain {index} breaks after {len(members)} flip-flops ({len(following)} readers)")
                 break
             members.append(following[0][0])
+            inverted += following[0][2]
             net = pin_nets.get((following[0][0], "Q"))
         chains.append(members)
+        inversions.append(inverted)
+    print(f"inverters along each chain {inversions}", flush=True)
     lengths = [len(members) for members in chains]
     print(f"chain lengths {lengths}", flush=True)
     checks.hold(not faults and len(chains) == core_chains + apb_chains,
