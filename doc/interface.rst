@@ -227,6 +227,12 @@ Where requests meet
      - the register changes at once, and the lanes take it up at the start of
        the next block, because every pass of a block uses the coefficients
        latched at the start of its phase A
+   * - APB write of MU.MU_W or DELTA during a block
+     - the lanes latch both at the start of phase A, with the coefficients,
+       so the write applies from the next block
+   * - APB write of MU.MU_COEF or COEF_DELTA during a block
+     - each channel's coefficient step reads the register when it runs, so
+       steps of channels after the write use the new value
    * - APB write of A2_c or A3_c and a clear in the same cycle
      - the clear wins, and the register is zero
    * - CTRL.CLEAR during phase A or B

@@ -133,7 +133,11 @@ names one bin word k of one partition p.
 
 Every mode but WREAD reads the delay lines. ``aec_delay`` puts the three
 terms of the step on its broadcast outputs exactly 3 cycles after the step,
-and every lane registers them once at its entry.
+and every lane registers them once at its entry. The delay lines send their
+SRAM reads from the bus in the step's own cycle, so drive the step bus
+straight from flip-flops. Below, cycle 0 is the cycle in which a step is on
+the bus. A pass may leave cycles without a step anywhere, except inside the
+UPDATE steps of a bin word.
 
 Lanes
 -----
@@ -152,10 +156,12 @@ owns 4 * CHANNELS weight SRAMs.
      - steps and the broadcast terms
    * - ``coef_load``, ``coef_a2``, ``coef_a3``
      - 1, 16 x 4, 16 x 4
-     - latch every channel's a2 and a3 (used for all passes of the block)
+     - latch the a2 and a3 of the lane's channels, and ``mu_w`` and ``delta``
+       (used for all passes of the block)
    * - ``mu_w``, ``delta``, ``adapt_en``
      - 4, 32, 1
-     - from the registers
+     - from the registers; ``adapt_en`` is sampled with each UPDATE step, and
+       an UPDATE step taken with it low writes nothing back
    * - ``y_valid``, ``y_bin``, ``y_re``, ``y_im``
      - 1, 6, 20, 20
      - result of a FILTER, TERM2 or TERM3 bin word (Y or S), or a WREAD weight as sat20(rsh(W, 12))
@@ -179,9 +185,47 @@ owns 4 * CHANNELS weight SRAMs.
      - 4 * CHANNELS
      - per SRAM
 
-An UPDATE step reads W, and the lane writes it back 5 cycles later. ENERGY
-steps of a bin word come before ``e_valid`` of the same bin word or after it,
-and the lane raises ``ready`` again once R and G are known.
+The lane acts on a step at these cycles.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Event
+     - Cycle
+   * - weight read of a FILTER, TERM2, TERM3 or WREAD step
+     - 3
+   * - weight read of an UPDATE step
+     - 5
+   * - ``y_valid`` for the step with ``step_last`` of a FILTER or TERM bin
+       word, and for every WREAD step
+     - 10
+   * - write-back of an UPDATE step
+     - 10
+   * - ``ready`` low after an ENERGY step with ``step_last``
+     - 1
+   * - ``ready`` high again, with ``e_valid`` given by cycle 9
+     - 45 (78 for bin word 0)
+   * - ``writeback_busy`` high after an UPDATE step
+     - 1 to 10
+
+An UPDATE step reads W, and the lane writes it back exactly 5 cycles later.
+The UPDATE steps of a bin word must go out in 32 consecutive cycles with
+p = 0 to 31 in order, so that every write-back falls on an SRAM that no read
+of its cycle uses. WREAD steps ignore ``step_first`` and ``step_last``, and
+each gives its own result.
+
+Give ``e_valid`` once for each bin word, at any time after ``ready`` has risen
+for the previous bin word, before, during or after the ENERGY steps. The
+lane divides once it has both the energy and E. R takes 33 cycles, and two
+divisions for bin word 0 (R0, then R64). ``ready`` rises 36 cycles after a
+late ``e_valid`` (69 for bin word 0). While ``ready`` is low, give the lane no
+step.
+
+Before a FILTER, TERM2, TERM3 or WREAD step, a ``cw_valid`` or a
+``clear_en`` on the lane's SRAMs, wait until ``writeback_busy`` is low.
+``cw_valid`` and ``clear_en`` write one cycle after they are given. Only one
+of a constrained-weight write, a clear write and an UPDATE write-back may fall
+into one cycle. The lane passes the BIST bus to its wrappers unchanged.
 
 Transform engine
 ----------------
@@ -263,6 +307,12 @@ Delay lines
    * - ``clear_en``, ``clear_addr``, BIST bus, ``bist_fail``
      - 6 fail bits
      - as for the lanes
+
+The bin word 2j of a term and slot must come before bin word 2j + 1 of the
+same term and slot, with no other even bin word between them. The SRAM word
+is written in the cycle after the ``dw_valid`` of the odd bin word, and a
+clear one cycle after ``clear_en``. Issue no step in such a write cycle.
+``bc_valid`` is high with the broadcast of every step but a WREAD step.
 
 Sample interface
 ----------------
@@ -456,8 +506,21 @@ Coefficient update
      - 16 x 4 each
      - the coefficient registers
 
+Each stream sends sample i + 1 only after the other stream has sent sample
+i (both may come in one cycle), and leaves at least 4 cycles between two of
+its own samples, because one multiplier forms the four products of a pair.
+Give ``acc_clear`` before the first sample of a channel, and ``step_start``
+(while ``step_busy`` is low) after the last sample of both streams.
+``step_busy`` is high from the cycle after ``step_start`` until ``a2`` and
+``a3`` show the result. The step first waits for the last pair to be
+accumulated, then divides for a2 and for a3, and writes both in one cycle,
+about 37 cycles after ``step_start``. ``coef_delta`` is sampled at the start
+of each division, ``coef_en`` and ``mu_coef`` in the write cycle.
+
 The net ``coef_write`` is high in the cycle where a step writes a
-coefficient.
+coefficient, and is the only enable of a step write. In one cycle, ``clear``
+wins over a register write, and a register write wins over a step write of
+the same register.
 
 Registers, APB, TAP and BIST
 ----------------------------
