@@ -1,6 +1,6 @@
 # Rawson-AEC build
 
-LANES ?= 4
+LANES ?= 2
 FLOW_DIR ?= build/flow
 PYTHON ?= python3
 OPENROAD ?= openroad
