@@ -57,7 +57,8 @@ set_output_delay {*}$tap -max 20.0 $tap_outputs
 set_output_delay {*}$tap -min 0.0 $tap_outputs
 
 # Scan ports, which carry only the chain ends in this mode
-# Chains 0 to 14 run on clk and chain 15 on pclk.
+# Chains 0 to 14 run on clk and chain 15 on pclk, all with the budgets of the
+# west and east ports.
 set scan_core_in {}
 set scan_core_out {}
 for {set chain 0} {$chain < 15} {incr chain} {
@@ -68,9 +69,9 @@ set_input_delay {*}$core -max 3.1 $scan_core_in
 set_input_delay {*}$core -min 0.0 $scan_core_in
 set_output_delay {*}$core -max 3.9 $scan_core_out
 set_output_delay {*}$core -min 0.0 $scan_core_out
-set_input_delay {*}$apb -max 9.0 [get_ports {scan_in[15]}]
+set_input_delay {*}$apb -max 3.1 [get_ports {scan_in[15]}]
 set_input_delay {*}$apb -min 0.0 [get_ports {scan_in[15]}]
-set_output_delay {*}$apb -max 9.0 [get_ports {scan_out[15]}]
+set_output_delay {*}$apb -max 3.9 [get_ports {scan_out[15]}]
 set_output_delay {*}$apb -min 0.0 [get_ports {scan_out[15]}]
 
 # Resets
