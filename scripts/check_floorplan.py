@@ -195,7 +195,7 @@ def main():
     pin_nets_of = defaultdict(list)
     for net, terms in layout.nets.items():
         for inst, pin in terms:
-            if ".gen_weight[" in inst and masters[layout.components[inst].master].kind == "BLOCK":
+            if ".gen_weight[" in inst and masters[layout.components[inst].master].kind == "BLOCK" and "CLK" not in pin:
                 pin_nets_of[net].append(inst)
     longest, longest_net = 0.0, ""
     for net in pin_nets_of:
@@ -204,7 +204,7 @@ def main():
         length = max(x for x, y in places) - min(x for x, y in places) + max(y for x, y in places) - min(y for x, y in places)
         if length > longest:
             longest, longest_net = length, net
-    print(f"longest net to a weight SRAM: {longest_net}, {longest:.0f} um half-perimeter")
+    print(f"longest signal net to a weight SRAM: {longest_net}, {longest:.0f} um half-perimeter")
 
     # Pin sides
     print("pins", flush=True)
