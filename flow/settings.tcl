@@ -121,7 +121,7 @@ foreach {kind master pin} $spare_ties {
 foreach {kind master pins} $spare_cells {
   lappend spare_masters $master
 }
-set spare_edge_pitch 60.0
+set spare_edge_pitch 56.0
 set spare_reach 100.0
 set spare_margin 10.0
 set spare_sample_step 10.0

@@ -147,7 +147,7 @@ def main():
     # Keep-outs on the long edges
     print("keep-outs", flush=True)
     row_edges = defaultdict(list)
-    for x0, y0, x1, _, _ in layout.rows:
+    for x0, y0, x1, _ in layout.rows:
         row_edges[round(y0, 3)].append((x0, x1))
     row_height = masters[next(iter(c.master for c in layout.components.values() if masters[c.master].kind == "CORE"))].height
     far = []

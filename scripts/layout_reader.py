@@ -44,9 +44,10 @@ class Layout:
     nets: dict = field(default_factory=dict)
 
     def core(self):
-        """The core is the box around the rows."""
-        return (min(r[0] for r in self.rows), min(r[1] for r in self.rows),
-                max(r[2] for r in self.rows), max(r[3] for r in self.rows))
+        """The core is the box around the rows, the top row's height included."""
+        heights = sorted({row[1] for row in self.rows})
+        height = min(upper - lower for lower, upper in zip(heights, heights[1:]))
+        return (min(r[0] for r in self.rows), heights[0], max(r[2] for r in self.rows), heights[-1] + height)
 
 
 def unescape(name):
@@ -99,7 +100,7 @@ def read_def(path, nets=True):
     for row in re.finditer(r"^ROW \S+ (\S+) (-?\d+) (-?\d+) (\S+) DO (\d+) BY (\d+) STEP (\d+) (\d+)", text, re.M):
         site, x, y, orient, across, up, step_x, step_y = row.groups()
         x, y = int(x) / scale, int(y) / scale
-        layout.rows.append((x, y, x + int(across) * int(step_x) / scale, y, orient))
+        layout.rows.append((x, y, x + int(across) * int(step_x) / scale, orient))
     components = text[text.index("\nCOMPONENTS"):text.index("\nEND COMPONENTS")]
     for entry in re.finditer(r"- (\S+) (\S+)((?:(?!;).)*?)\+ (PLACED|FIXED|FIRM|COVER) \( (-?\d+) (-?\d+) \) (\S+)", components, re.S):
         name, master, _, status, x, y, orient = entry.groups()
