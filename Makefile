@@ -92,3 +92,39 @@ place-image: $(FLOW_DIR)/placed.png
 
 $(FLOW_DIR)/placed.png: $(PLACED_DEF) scripts/place_image.tcl
 	QT_QPA_PLATFORM=offscreen PLACED_DEF=$(PLACED_DEF) IMAGE=$@ $(OPENROAD) -exit scripts/place_image.tcl
+
+# Model, bench and sign-off checks
+# Each check runs under its key in signoff/pending, so that a listed miss is
+# reported and lets the rest go on.
+CHECK := scripts/run_check.sh
+SIGNOFF_CONFIG := signoff/rawson_aec.toml
+SIGNOFF_OUT := build/signoff
+
+.PHONY: test cases signoff-ci ci ci-layout ci-summary
+
+test:
+	$(CHECK) model $(PYTHON) -m pytest -q model
+
+cases:
+	$(PYTHON) model/gen_cases.py
+
+signoff-ci:
+	$(CHECK) signoff-ci signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,mutants --out $(SIGNOFF_OUT)/ci
+
+# Layout as far as the flow goes, and its checks
+ci-layout: place
+	$(CHECK) place_slack $(PYTHON) scripts/check_slack.py $(FLOW_DIR)/7_detail.log
+	$(CHECK) floorplan $(PYTHON) scripts/check_floorplan.py $(PLACED_DEF) $(addprefix --lef ,$(KIT_LEFS))
+	$(CHECK) spares $(PYTHON) scripts/check_spares.py $(PLACED_DEF) $(addprefix --lef ,$(KIT_LEFS))
+	$(CHECK) early signoff run $(SIGNOFF_CONFIG) --early $(PLACED_DEF) --out $(SIGNOFF_OUT)/early
+
+ci:
+	@rm -f build/ci/results.txt
+	$(MAKE) test
+	$(MAKE) signoff-ci
+	$(MAKE) ci-layout
+	$(MAKE) ci-summary
+
+ci-summary:
+	@echo "ci: checks listed in signoff/pending: $$(awk '$$2 == "listed" {print $$1}' build/ci/results.txt | tr '\n' ' ')"
+	@echo "$$(awk '$$2 == "pass"' build/ci/results.txt | wc -l) passed, $$(awk '$$2 != "pass"' build/ci/results.txt | wc -l) failed"
