@@ -1670,6 +1670,7 @@ module rawson_aec_tb;
     int high;
     int gap;
     int last;
+    bit late;
     longint probe_end;
     logic [31:0] status;
 
@@ -1719,7 +1720,8 @@ module rawson_aec_tb;
         wait_cycles(probe_end - cycle);
       end
       read_status(status);
-      if (status[LATE]) begin
+      late = status[LATE];
+      if (late) begin
         if (gap >= PHASE_A_LIMIT) begin
           fail($sformatf("block %0d: STATUS.LATE with the first estimate due %0d cycles after the last in_strobe", b, gap));
         end
@@ -1739,7 +1741,7 @@ module rawson_aec_tb;
       end else begin
         high = gap;
       end
-      note($sformatf("probe %0d: first estimate due %0d cycles after the block, LATE %0d", b, gap, status[LATE]));
+      note($sformatf("probe %0d: first estimate due %0d cycles after the block, LATE %0d", b, gap, late));
       gap = ((low + high) / 2 + 7) / 8 * 8;
     end
     estimate_cycles = high + 64;
