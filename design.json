@@ -21,29 +21,80 @@
   ],
   "inc": [],
   "clocks": [
-    {"port": "clk", "period_ns": 7.8125, "target_ns": 7.8125},
-    {"port": "pclk", "period_ns": 20.0, "target_ns": 20.0},
-    {"port": "tck", "period_ns": 100.0, "target_ns": 100.0}
+    {
+      "port": "clk",
+      "period_ns": 7.8125,
+      "target_ns": 7.8125
+    },
+    {
+      "port": "pclk",
+      "period_ns": 20.0,
+      "target_ns": 20.0
+    },
+    {
+      "port": "tck",
+      "period_ns": 100.0,
+      "target_ns": 100.0
+    }
   ],
-  "reset": {"port": "rst_n", "active": "low", "sync": false},
+  "reset": {
+    "port": "rst_n",
+    "active": "low",
+    "sync": false
+  },
   "more_resets": [
-    {"port": "presetn", "active": "low", "sync": false},
-    {"port": "trst_n", "active": "low", "sync": false}
+    {
+      "port": "presetn",
+      "active": "low",
+      "sync": false
+    },
+    {
+      "port": "trst_n",
+      "active": "low",
+      "sync": false
+    }
   ],
   "bench": {
     "top": "rawson_aec_tb",
-    "files": ["tb/rawson_aec_tb.sv"],
+    "files": [
+      "tb/rawson_aec_tb.sv"
+    ],
     "inc": [],
-    "data": ["tests/cases"],
+    "data": [
+      "tests/cases"
+    ],
     "seconds": 40,
     "timescale": "1ns/1ps",
-    "plusargs": ["+test=workload"]
+    "plusargs": [
+      "+test=workload +verilator+rand+reset+1",
+      "+test=first_blocks +verilator+rand+reset+2",
+      "+test=access",
+      "+test=mbist",
+      "+test=reset_alone",
+      "+test=reset_sweep +verilator+rand+reset+2",
+      "+test=clear",
+      "+test=late"
+    ]
   },
   "spec": "doc/plan.rst",
   "model": "model/aec_model.py",
-  "macros": ["RM_IHPSG13_1P_512x64_c2_bm_bist", "RM_IHPSG13_1P_256x32_c2_bm_bist"],
+  "macros": [
+    "RM_IHPSG13_1P_512x64_c2_bm_bist",
+    "RM_IHPSG13_1P_256x32_c2_bm_bist"
+  ],
   "platform": "ihp-sg13g2",
-  "flow": {"config": "flow/settings.tcl", "sdc": ["constraints/func.sdc"]},
-  "goal": {"figure": "power_mw", "claimed": null},
-  "lineage": {"kind": "own", "documents": []}
+  "flow": {
+    "config": "flow/settings.tcl",
+    "sdc": [
+      "constraints/func.sdc"
+    ]
+  },
+  "goal": {
+    "figure": "power_mw",
+    "claimed": null
+  },
+  "lineage": {
+    "kind": "own",
+    "documents": []
+  }
 }
