@@ -100,7 +100,7 @@ CHECK := scripts/run_check.sh
 SIGNOFF_CONFIG := signoff/rawson_aec.toml
 SIGNOFF_OUT := build/signoff
 
-.PHONY: test cases signoff-ci ci ci-layout ci-summary
+.PHONY: test cases signoff-ci ci ci-layout ci-summary figures
 
 test:
 	$(CHECK) model $(PYTHON) -m pytest -q model
@@ -128,3 +128,7 @@ ci:
 ci-summary:
 	@echo "ci: checks listed in signoff/pending: $$(awk '$$2 == "listed" {print $$1}' build/ci/results.txt | tr '\n' ' ')"
 	@echo "$$(awk '$$2 == "pass"' build/ci/results.txt | wc -l) passed, $$(awk '$$2 != "pass"' build/ci/results.txt | wc -l) failed"
+
+# Pictures for the documents, made from the layout by the two scripts below
+figures: $(FLOW_DIR)/placed.png
+	$(PYTHON) scripts/shrink_image.py $(FLOW_DIR)/placed.png doc/figures/placed.png --width 800

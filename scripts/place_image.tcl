@@ -14,5 +14,6 @@ set options {}
 foreach layer {Metal1 Metal2 Metal3 Metal4 Metal5 TopMetal1} {
   lappend options -display_option [list Layers/$layer false]
 }
-save_image -resolution 2.0 {*}$options $::env(IMAGE)
+set resolution [expr {[info exists ::env(RESOLUTION)] ? $::env(RESOLUTION) : 2.0}]
+save_image -resolution $resolution {*}$options $::env(IMAGE)
 puts "wrote $::env(IMAGE)"
