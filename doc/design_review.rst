@@ -26,16 +26,19 @@ or run has been done and what it showed.
      - Bench run ``workload`` (four different echo paths, every estimate
        against the model, ``estimate_cycles`` at most 16,000), and the
        transform engine's assertion that no write reaches a bank under
-       transform. Status: see the runs table.
+       transform. Status: passes on RTL at LANES = 2, 450 outputs of four
+       paths bit for bit, ``estimate_cycles`` 6,816. The build at LANES = 4
+       matched the model in the sequencer's own harness; the bench was not
+       run at 4.
    * - R2
      - Block 0 read sample-SRAM words that were never written, so four-state
        and gate-level simulation went unknown or differed from the model.
      - high
      - The start-up clear writes zero to all 24 SRAMs, the sample SRAMs
        included.
-     - Gate-level bench runs of the sign-off from random and all-ones starts,
-       and the four-state simulation of the control outputs after reset.
-       Status: not run yet.
+     - Bench runs ``workload`` (all-ones start) and ``first_blocks`` (random
+       start) pass on RTL. The sign-off's gate-level runs and the four-state
+       simulation of the control outputs have not been run yet.
    * - R3
      - A reset of one clock domain alone made the core replay the last APB
        write, left a transfer waiting without bound, or restarted BIST over
@@ -44,16 +47,17 @@ or run has been done and what it showed.
      - Four-phase request and acknowledge, each domain's reset state
        synchronized into the other, slave error while the core is in reset,
        BIST start a one-shot cleared by any reset.
-     - Bench runs on each reset alone and at minimum length in every cycle
-       of an APB write, an APB read and a BIST run. Status: see the runs
-       table.
+     - Bench runs ``reset_alone`` and ``reset_sweep`` (each reset alone and
+       together at minimum length, in each of 23 cycles of an APB write and
+       read, and around and inside a BIST run). Status: both pass on RTL.
    * - R4
      - CTRL.CLEAR near a strobe refused a sample and muted 66 outputs.
      - high
      - The clear waits for the end of phase B and runs in the idle time,
        with strobes accepted and the rings kept.
      - Bench run ``clear`` (CTRL.CLEAR at -1, 0 and +1 cycle around a strobe
-       and in phases A and B). Status: see the runs table.
+       and in phases A and B). Status: passes on RTL. A clear written just
+       before a block's last strobe is not tested.
    * - R5
      - Spare coverage was measured over row sites only, and a point on a
        shared macro edge lay about 191 um from any cluster.
@@ -62,8 +66,9 @@ or run has been done and what it showed.
        between macro rows, halos of at most 2 um and clusters along both
        long edges of every macro.
      - The spare coverage script on the placed database, 5 um grid, at most
-       100 um, seen to fail on a database with clusters removed. Status: see
-       the runs table.
+       100 um, seen to fail on a database with clusters removed. Status:
+       98.5 um after placement at 888 clusters; with 100 clusters removed it
+       failed at 289.7 um.
    * - R6
      - SRAM input hold failed at the slow corner with a small clock lead.
      - medium
@@ -78,9 +83,9 @@ or run has been done and what it showed.
      - The sequencer starts a pass on a lane's SRAMs only after the
        write-backs have drained, and every SRAM wrapper asserts at most one
        access a cycle.
-     - The wrapper assertion in every bench run, over consecutive blocks
-       covering every b mod 32 where run time allows. Status: see the runs
-       table.
+     - The wrapper assertion in every bench run, and the bench run ``long``
+       over 33 consecutive blocks (every b mod 32), run by hand because it
+       takes about 74 s. Status: passes, the assertion never fired.
    * - R8
      - A synchronized ``trst_n`` release made the TAP ignore its first TCK
        edges.
@@ -88,13 +93,15 @@ or run has been done and what it showed.
      - ``trst_n`` resets the TAP controller and instruction register
        directly.
      - Bench run reading IDCODE from the first TCK edge after ``trst_n`` is
-       released in each phase of TCK. Status: see the runs table.
+       released in each phase of TCK. Status: bench run ``access`` passes at
+       12 phases.
    * - R9
      - At LANES = 2 both lanes sat in the middle channel.
      - medium
      - Channel c is served by lane floor(c x LANES / 4).
-     - One placement at LANES = 2 with each channel's utilization and the
-       longest weight-SRAM net. Status: not run yet.
+     - LANES = 2 is now the design's size, so every placement covers it.
+       Status: channels at 42%, 50% and 36% (south, middle, north), longest
+       weight-SRAM net 1,180 um.
    * - R10
      - The IR limit was to be judged at the block average, far below the
        filter-pass peak.
@@ -110,8 +117,9 @@ or run has been done and what it showed.
      - high
      - Strobes are refused from BIST acceptance, and the start-up clear
        (all SRAMs, coefficients, counts, output mute) runs when BIST ends.
-     - Bench run ``mbist`` (status read, then strobes, outputs checked
-       against the model from the clear). Status: see the runs table.
+     - Bench run ``mbist`` (request during phase A held until phase B ends,
+       strobes ignored, all fail bits clear, then the clear, 66 muted outputs
+       and the model's values from a fresh start). Status: passes on RTL.
    * - S2
      - A reset of one domain changed the address and data of an APB
        transfer while the other domain was sampling them, so a write could
@@ -122,4 +130,5 @@ or run has been done and what it showed.
        for a new transfer and held until both ends are idle.
      - Bench runs on each reset alone in every cycle of an APB write and
        read, with no register changing without a whole bus write. Status:
-       see the runs table.
+       ``reset_sweep`` passes on RTL, and the APB unit bench sweeps 64 resets
+       at minimum length across a write.
