@@ -154,6 +154,11 @@ def case_static():
 
 def case_clear():
     x, mic, registers, _ = case_workload()
+
+    # Use a coefficient offset with its high bits set, so that the upper
+    # half of the coefficient divisor decides the steps of this case.
+    registers = [(address, 0x0C000000 if address == model.ADDR_COEF_DELTA else data)
+                 for address, data in registers]
     events = [(2, model.ADDR_CTRL, model.CTRL_ADAPT_EN | model.CTRL_COEF_EN | model.CTRL_CLEAR)]
     return x, mic, registers, events
 
