@@ -414,11 +414,43 @@ one fail bit for each SRAM and a done bit. After the test the start-up clear
 runs, so normal operation never resumes on test patterns. The start request
 is a one-shot that any reset clears.
 
+Size
+----
+
+The first synthesis of the full RTL gave 150,341 cells at LANES = 4 and
+104,526 at LANES = 2, because a lane came out at about 24,000 cells and the
+transform engine at about 33,000, against the plan's 15,000 and 24,000. LANES
+is therefore 2, the size nearest the planned 100,000 cells. The lanes still
+hold all four channels' weights, and phase A takes about 6,650 cycles.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Unit
+     - Cells at LANES = 2
+   * - two lanes, each with its eight weight SRAMs
+     - 25,473 and 25,577
+   * - transform engine
+     - 32,667
+   * - coefficient update
+     - 5,862
+   * - sequencer, basis, sample interface, delay lines
+     - 3,757, 3,152, 3,144, 3,059
+   * - registers, APB, TAP, memory BIST and top-level logic
+     - 1,835
+   * - total
+     - 104,526
+
+The cells take 1.764 mm2 as synthesized and the 24 SRAMs 3.404 mm2. Scan
+flip-flops, spare clusters, the clock tree and repair buffers bring the
+placed cell area to about 2.1 mm2, so the core is sized at 63% utilization
+and 1.6:1 from the area as placed. That gives about 3,750 by 2,344 um, with a
+central gap of about 606 um between the second and third macro of each row.
+
 Floorplan
 ---------
 
-The core is about 3,634 by 2,271 um (1.6:1) for about 5.2 mm2 of cells and
-macros at 63% utilization. The 22 macros of 512 by 64 bits (784.48 by
+The core is about 3,750 by 2,344 um (1.6:1), derived in the section Size. The 22 macros of 512 by 64 bits (784.48 by
 191.34 um) stand in six rows of four, in three bands, with only R0 and MX
 orientations.
 
@@ -430,19 +462,19 @@ orientations.
      - Logic in the channel
    * - north
      - weights of channel 0 (west) and channel 1 (east), each a 2 by 2 group
-     - lanes 0 and 1
+     - lane 0, serving channels 0 and 1
    * - middle
      - delay lines X1 and X2 (west), X3 and the two sample SRAMs (east)
      - delay-line capture and broadcast, transform engine, basis, coefficient
        update, sequencer, sample interface
    * - south
      - weights of channels 2 and 3
-     - lanes 2 and 3
+     - lane 1, serving channels 2 and 3
 
 Each band is a row with its pins facing south (R0), a logic channel of about
 360 um and a row with its pins facing north (MX). Bands meet back to back
 across a strip of two cell rows, and the outer rows stand one such strip
-inside the core edge. Every row leaves a central gap of about 490 um between
+inside the core edge. Every row leaves a central gap of about 606 um between
 its second and third macro for the north-south traffic. The broadcast leaves
 the middle channel through the gap, with a register at each lane's entry.
 Samples enter on the west edge and leave on the east edge at the height of
@@ -480,8 +512,10 @@ samples the whole core on a 5 um grid.
 Power
 -----
 
-Straps run on Metal5 (horizontal, crossing each SRAM's Metal4 supply pins),
-TopMetal1 (vertical) and TopMetal2 (horizontal). Each rail is fed from five
+Straps run on Metal5 (horizontal, over the SRAMs only, crossing each SRAM's
+Metal4 supply pins), TopMetal1 (vertical) and TopMetal2 (horizontal). Over
+the logic the Metal1 rails join TopMetal1 directly, because Metal5 straps
+there blocked the stacked vias from the rails. Each rail is fed from five
 taps on TopMetal2, VDD at three points on the north edge and two on the
 south, VSS at two on the north and three on the south, at one sixth to five
 sixths of the width. Static drop is linear in current, so 2% of the supply at
