@@ -20,6 +20,28 @@ proc load_stage {name} {
   set_dont_use $dont_use_cells
 }
 
+# Read the libraries of both corners and a saved stage
+# The slow corner holds setup, the fast corner hold; repair after the clock
+# tree sees both.
+proc load_stage_corners {name} {
+  global flow_dir slow_libs fast_libs rc_script min_routing_layer max_routing_layer layer_adjustments dont_use_cells
+  define_corners slow fast
+  foreach lib $slow_libs {
+    read_liberty -corner slow $lib
+  }
+  foreach lib $fast_libs {
+    read_liberty -corner fast $lib
+  }
+  read_db $flow_dir/$name.odb
+  read_flow_constraints
+  source $rc_script
+  set_routing_layers -signal $min_routing_layer-$max_routing_layer
+  foreach {layer adjustment} $layer_adjustments {
+    set_global_routing_layer_adjustment $layer $adjustment
+  }
+  set_dont_use $dont_use_cells
+}
+
 # Read the functional constraints for the layout
 # Free the scan enable, which the functional mode holds at 0, so that repair
 # also sees the shift paths from each flip-flop to the next in its chain.

@@ -43,6 +43,54 @@ add_pdn_connect -grid sram -layers {Metal5 TopMetal1}
 
 pdngen -dont_add_pins
 
+# Clear the SRAM pins of rail vias
+# The cell row beside an SRAM's pin edge gets a via stack up to TopMetal1
+# wherever a strap crosses its rail, half a micron from the pins, and a stack
+# in line with a pin leaves the router no way into it. Those stacks are
+# removed, and the rail is fed at the straps on either side.
+set clearance [expr {round($sram_pin_via_clearance * $dbu)}]
+set removed 0
+foreach inst [$block getInsts] {
+  if {![[$inst getMaster] isBlock]} {
+    continue
+  }
+  set box [$inst getBBox]
+  set spans {}
+  set low_edge 0
+  set high_edge 0
+  foreach iterm [$inst getITerms] {
+    if {[$iterm getSigType] in {POWER GROUND}} {
+      continue
+    }
+    set pin [$iterm getBBox]
+    lappend spans [list [expr {[$pin xMin] - $clearance}] [expr {[$pin xMax] + $clearance}]]
+    incr low_edge [expr {[$pin yMin] - [$box yMin] < [$box yMax] - [$pin yMax]}]
+    incr high_edge [expr {[$pin yMin] - [$box yMin] >= [$box yMax] - [$pin yMax]}]
+  }
+  if {$high_edge > $low_edge} {
+    set band [list [$box yMax] [expr {[$box yMax] + $clearance}]]
+  } else {
+    set band [list [expr {[$box yMin] - $clearance}] [$box yMin]]
+  }
+  foreach net_name {VDD VSS} {
+    foreach swire [[$block findNet $net_name] getSWires] {
+      foreach via [$swire getWires] {
+        if {![$via isVia] || [$via yMax] <= [lindex $band 0] || [$via yMin] >= [lindex $band 1]} {
+          continue
+        }
+        foreach span $spans {
+          if {[$via xMin] < [lindex $span 1] && [$via xMax] > [lindex $span 0]} {
+            odb::dbSBox_destroy $via
+            incr removed
+            break
+          }
+        }
+      }
+    }
+  }
+}
+puts "power: $removed rail vias removed in front of SRAM pins"
+
 # Check that every supply pin reaches the grid
 check_power_grid -net VDD -floorplanning -dont_require_terminals
 check_power_grid -net VSS -floorplanning -dont_require_terminals

@@ -11,6 +11,10 @@ set slow_libs [list $platform_dir/lib/sg13g2_stdcell_slow_1p08V_125C.lib]
 foreach name $macro_names {
   lappend slow_libs $sram_dir/lib/${name}_slow_1p08V_125C.lib
 }
+set fast_libs [list $platform_dir/lib/sg13g2_stdcell_fast_1p32V_m40C.lib]
+foreach name $macro_names {
+  lappend fast_libs $sram_dir/lib/${name}_fast_1p32V_m55C.lib
+}
 set rc_script $platform_dir/setRC.tcl
 set site CoreSite
 set threads 8
@@ -82,6 +86,7 @@ set topmetal2_width 10.0
 set topmetal2_pitch 80.0
 set topmetal2_edge 2.0
 set rail_via_columns 4
+set sram_pin_via_clearance 1.5
 set feed_points {
   VDD north {1 3 5}
   VDD south {2 4}
@@ -125,3 +130,37 @@ set spare_edge_pitch 56.0
 set spare_reach 100.0
 set spare_margin 10.0
 set spare_sample_step 10.0
+
+# Clock tree
+# The kit's fanout limit of 8 binds the leaves of the tree too. Each SRAM
+# clock pin gets its own copy of its unit's clock gate, fed by a buffered wire
+# from an early branch, so that it leads the registers at its pins by about
+# 1.0 ns at the slow corner, because the SRAM inputs need 0.85 to 1.08 ns of
+# hold there. The gate and wire delays are first guesses, which each round
+# of the choice measures anew. Hold is repaired to a margin of 0.1 ns.
+set cts_cluster_size 8
+set cts_max_skew 0.15
+set sram_clock_lead 1.0
+set sram_clock_tolerance 0.12
+set sram_clock_buffer sg13g2_buf_8
+set sram_wire_step 250.0
+set sram_gate_delay 0.3
+set sram_wire_delay 0.0006
+set hold_margin 0.1
+
+# Routing
+# The global router keeps more of Metal2 and Metal3 than the placer assumes,
+# since the middle channel's east mouth and the lane channels beside the
+# central gap overflowed at 0.65 and 0.5. Detailed routing stops after the
+# time limit, so that a route that does not converge ends with its violations
+# counted rather than running on. Decap goes into every gap that fits one
+# before it, plain fill cells into the rest.
+set route_congestion_iterations 100
+set route_setup_margin 0.2
+set route_layer_adjustments {Metal2 0.5 Metal3 0.35 Metal4 0.1 Metal5 0.1}
+set antenna_diode sg13g2_antennanp
+set antenna_margin 30
+set decap_cells {sg13g2_decap_8 sg13g2_decap_4}
+set fill_cells {sg13g2_fill_2 sg13g2_fill_1}
+set detail_bottom_layer Metal1
+set route_time_limit 1800

@@ -1,0 +1,302 @@
+# Rawson-AEC clock tree
+
+source flow/common.tcl
+load_stage_corners 7_detail
+set block [ord::get_db_block]
+set dbu [$block getDbUnitsPerMicron]
+
+# Take the SRAM clock pins off their gated clocks
+# The tree builder would balance them with the registers. Each gets a clock
+# gate of its own on an early branch once the tree stands.
+set srams {}
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] isBlock]} {
+    set pin [$inst findITerm A_CLK]
+    dict set srams $inst [$pin getNet]
+    $pin disconnect
+  }
+}
+puts "clock tree: [dict size $srams] SRAM clock pins taken off the tree"
+
+# Build the trees of clk, pclk and tck
+clock_tree_synthesis -sink_clustering_size $cts_cluster_size -max_skew $cts_max_skew
+set ::clock_tree_built 1
+estimate_parasitics -placement
+
+# Find the clock pins of the registers at an SRAM's pins
+proc sram_registers {inst} {
+  set name [string map {\\ {}} [$inst getName]]
+  set outputs [get_pins -quiet $name/A_DOUT*]
+  set inputs [get_pins -quiet [list $name/A_ADDR* $name/A_DIN* $name/A_BM* $name/A_MEN $name/A_WEN $name/A_REN]]
+  set registers {}
+  foreach pin [concat [get_fanout -from $outputs -endpoints_only -levels 4] [get_fanin -to $inputs -startpoints_only -levels 4]] {
+    set cell [get_cells -of_objects $pin]
+    if {[get_property $cell is_memory] || [get_property $cell is_macro]} {
+      continue
+    }
+    foreach clock_pin [get_pins -of_objects $cell -filter "is_register_clock == 1"] {
+      dict set registers [get_full_name $clock_pin] $clock_pin
+    }
+  }
+  dict values $registers
+}
+
+# Gather the nets of the free-running clk tree that carry it unchanged,
+# from the port through buffers and inverters
+proc clock_branches {root} {
+  set found {}
+  set queue [list $root 0]
+  while {[llength $queue]} {
+    set queue [lassign $queue net inversions]
+    if {$inversions % 2 == 0} {
+      lappend found $net
+    }
+    foreach iterm [$net getITerms] {
+      if {![$iterm isInputSignal]} {
+        continue
+      }
+      set inst [$iterm getInst]
+      set master [[$inst getMaster] getName]
+      if {![string match sg13g2_buf_* $master] && ![string match sg13g2_inv_* $master]} {
+        continue
+      }
+      set turned [expr {$inversions + [string match sg13g2_inv_* $master]}]
+      foreach output [$inst getITerms] {
+        if {[$output isOutputSignal] && [$output getNet] ne "NULL"} {
+          lappend queue [$output getNet] $turned
+        }
+      }
+    }
+  }
+  return $found
+}
+
+# Late arrival of a net's rising clock at its driver, slow corner
+proc driver_arrival {net} {
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} {
+      set inst [string map {\\ {}} [[$iterm getInst] getName]]
+      return [get_property [get_pins $inst/[[$iterm getMTerm] getName]] arrival_max_rise]
+    }
+  }
+  return {}
+}
+
+proc driver_location {net} {
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} {
+      return [[$iterm getInst] getLocation]
+    }
+  }
+  return {}
+}
+
+# Run a buffered wire from a branch to a clock pin, first along the
+# branch driver's column, then along the pin's row, and return its buffers
+proc run_wire {branch iterm name} {
+  global block dbu sram_clock_buffer sram_wire_step
+  lassign [driver_location $branch] x0 y0
+  set box [$iterm getBBox]
+  set x1 [expr {([$box xMin] + [$box xMax]) / 2}]
+  set y1 [expr {([$box yMin] + [$box yMax]) / 2}]
+  set length [expr {abs($x1 - $x0) + abs($y1 - $y0)}]
+  set steps [expr {int(ceil(double($length) / ($sram_wire_step * $dbu)))}]
+  set master [[ord::get_db] findMaster $sram_clock_buffer]
+  set net $branch
+  set buffers {}
+  for {set step 1} {$step < $steps} {incr step} {
+    set along [expr {$length * $step / $steps}]
+    if {$along <= abs($y1 - $y0)} {
+      set x $x0
+      set y [expr {$y0 + ($y1 > $y0 ? $along : -$along)}]
+    } else {
+      set x [expr {$x0 + ($x1 > $x0 ? 1 : -1) * ($along - abs($y1 - $y0))}]
+      set y $y1
+    }
+    set buffer [odb::dbInst_create $block $master ${name}_$step]
+    $buffer setLocation [expr {round($x)}] [expr {round($y)}]
+    $buffer setPlacementStatus PLACED
+    [$buffer findITerm A] connect $net
+    set net [odb::dbNet_create $block [$buffer getName]]
+    $net setSigType CLOCK
+    [$buffer findITerm X] connect $net
+    lappend buffers $buffer
+  }
+  $iterm connect $net
+  return $buffers
+}
+
+# Give each SRAM a copy of its unit's clock gate beside its clock pin, fed
+# from an early branch of the free-running tree
+# A branch inside the gated tree gave no more than 0.3 ns of lead within
+# reach of the pins, since each gated tree spends most of its delay in its
+# upper levels. The copy keeps the gating, and its enable has the whole
+# period less the lead. The registers at the SRAM's pins set the aim. The
+# wire from the branch is buffered at even steps, and each round measures
+# what the wire and the gate add, so that the next round corrects the choice
+# of branch.
+set branches [clock_branches [[$block findBTerm clk] getNet]]
+puts "clock tree: [llength $branches] branches of clk to hang SRAM gates on"
+set aims {}
+set copies {}
+set allowance {}
+set wires {}
+dict for {inst gated} $srams {
+  set clock_pins [sram_registers $inst]
+  set sum 0.0
+  set count 0
+  foreach clock_pin $clock_pins {
+    set arrival [get_property $clock_pin arrival_max_rise]
+    if {[string is double -strict $arrival] && abs($arrival) < 1e3} {
+      set sum [expr {$sum + $arrival}]
+      incr count
+    }
+  }
+  if {!$count} {
+    error "no clocked registers found at the pins of [$inst getName]"
+  }
+  dict set aims $inst [expr {$sum / $count - $sram_clock_lead}]
+  set gate {}
+  foreach iterm [$gated getITerms] {
+    if {[$iterm isOutputSignal]} {
+      set gate [$iterm getInst]
+    }
+  }
+  if {$gate eq {} || ![string match sg13g2_slgcp_* [[$gate getMaster] getName]]} {
+    error "[$inst getName] is not clocked by a clock gate"
+  }
+  set box [[$inst findITerm A_CLK] getBBox]
+  set pin_x [expr {([$box xMin] + [$box xMax]) / 2}]
+  set place_y [expr {[$inst getOrient] eq "MX" ? [[$inst getBBox] yMax] + round(1.0 * $dbu) : [[$inst getBBox] yMin] - round(4.8 * $dbu)}]
+  set copy [odb::dbInst_create $block [$gate getMaster] [string map {\\ {} . _ [ _ ] _} [$inst getName]]_clock_gate]
+  $copy setLocation $pin_x $place_y
+  $copy setPlacementStatus PLACED
+  foreach pin {GATE SCE} {
+    [$copy findITerm $pin] connect [[$gate findITerm $pin] getNet]
+  }
+  set net [odb::dbNet_create $block [$copy getName]]
+  $net setSigType CLOCK
+  [$copy findITerm GCLK] connect $net
+  [$inst findITerm A_CLK] connect $net
+  dict set copies $inst $copy
+  dict set wires $inst {}
+}
+global_connect
+estimate_parasitics -placement
+set todo [dict keys $copies]
+set gate_delay $sram_gate_delay
+set buffer_delay [expr {$sram_wire_delay * $sram_wire_step}]
+set offsets [dict map {inst copy} $copies { expr 0.0 }]
+for {set round 1} {$round <= 4 && [llength $todo]} {incr round} {
+  foreach inst $todo {
+    set copy [dict get $copies $inst]
+    set input [$copy findITerm CLK]
+    if {[$input getNet] ne "NULL"} {
+      $input disconnect
+    }
+    foreach buffer [dict get $wires $inst] {
+      set net [[$buffer findITerm X] getNet]
+      odb::dbInst_destroy $buffer
+      odb::dbNet_destroy $net
+    }
+    lassign [[$input getInst] getLocation] pin_x pin_y
+    set best {}
+    foreach net $branches {
+      set location [driver_location $net]
+      set arrival [driver_arrival $net]
+      if {$location eq {} || $arrival eq {}} {
+        continue
+      }
+      lassign $location x y
+      set distance [expr {(abs($x - $pin_x) + abs($y - $pin_y)) / $dbu}]
+      set steps [expr {max(0, int(ceil($distance / $sram_wire_step)) - 1)}]
+      set extra [expr {$gate_delay + $buffer_delay * $steps + [dict get $offsets $inst]}]
+      set miss [expr {abs($arrival + $extra - [dict get $aims $inst]) + 0.02 * $steps}]
+      if {$best eq {} || $miss < [lindex $best 0]} {
+        set best [list $miss $net]
+      }
+    }
+    set name [string map {\\ {} . _ [ _ ] _} [$inst getName]]_clock
+    dict set wires $inst [run_wire [lindex $best 1] $input $name]
+  }
+  detailed_placement
+  estimate_parasitics -placement
+  set worst 0.0
+  set todo {}
+  set samples {}
+  dict for {inst copy} $copies {
+    set name [string map {\\ {}} [$inst getName]]
+    set arrival [get_property [get_pins $name/A_CLK] arrival_max_rise]
+    set wire [dict get $wires $inst]
+    set branch [expr {[llength $wire] ? [[[lindex $wire 0] findITerm A] getNet] : [[$copy findITerm CLK] getNet]}]
+    set added [expr {$arrival - [driver_arrival $branch]}]
+    lappend samples $inst [llength $wire] $added
+    set error [expr {$arrival - [dict get $aims $inst]}]
+    set worst [expr {max($worst, abs($error))}]
+    if {abs($error) > $sram_clock_tolerance} {
+      lappend todo $inst
+    }
+    puts [format "round %d %-52s aim %.3f arrival %.3f, %d buffers" $round $name [dict get $aims $inst] $arrival [llength $wire]]
+  }
+
+  # Fit the delay of the gate and of each buffered step to what was measured
+  set n 0
+  set sum_x 0.0
+  set sum_y 0.0
+  set sum_xx 0.0
+  set sum_xy 0.0
+  foreach {inst x y} $samples {
+    incr n
+    set sum_x [expr {$sum_x + $x}]
+    set sum_y [expr {$sum_y + $y}]
+    set sum_xx [expr {$sum_xx + $x * $x}]
+    set sum_xy [expr {$sum_xy + $x * $y}]
+  }
+  set spread [expr {$n * $sum_xx - $sum_x * $sum_x}]
+  if {$spread > 0} {
+    set buffer_delay [expr {($n * $sum_xy - $sum_x * $sum_y) / $spread}]
+    set gate_delay [expr {($sum_y - $buffer_delay * $sum_x) / $n}]
+  }
+  foreach {inst x y} $samples {
+    dict set offsets $inst [expr {$y - $gate_delay - $buffer_delay * $x}]
+  }
+  puts [format "SRAM clock fit: gate %.3f ns, each buffered step %.3f ns" $gate_delay $buffer_delay]
+  puts [format "SRAM clock round %d: worst miss of the aim %.3f ns, %d SRAMs to correct" $round $worst [llength $todo]]
+}
+
+# Source the constraints again, with port budgets from the tree
+read_flow_constraints
+estimate_parasitics -placement
+report_worst_slack -max
+report_worst_slack -min
+
+# Repair setup, then hold at both corners
+repair_timing -setup
+repair_timing -hold -hold_margin $hold_margin
+detailed_placement
+check_placement -verbose
+
+# Reports
+estimate_parasitics -placement
+report_design_area
+foreach corner {slow fast} {
+  puts "corner $corner"
+  report_checks -path_delay max -scenes $corner -group_path_count 1 -format end
+  report_checks -path_delay min -scenes $corner -group_path_count 1 -format end
+}
+report_tns -max
+report_tns -min
+report_checks -path_delay max -group_path_count 20 -sort_by_slack -format full_clock_expanded \
+  -fields {slew capacitance fanout} > $flow_dir/cts_setup.rpt
+report_checks -path_delay min -group_path_count 20 -sort_by_slack -format full_clock_expanded \
+  -fields {slew capacitance fanout} > $flow_dir/cts_hold.rpt
+report_check_types -max_slew -max_capacitance -max_fanout -violators > $flow_dir/cts_electrical.rpt
+
+# Check the shift mode
+read_sdc constraints/shift.sdc
+estimate_parasitics -placement
+puts "shift mode"
+report_worst_slack -max
+report_worst_slack -min
+
+save_stage 8_cts
