@@ -10,12 +10,16 @@ include tools/tools.mk
 RTL := $(sort $(wildcard rtl/*.sv))
 NETLIST := $(FLOW_DIR)/synth/rawson_aec.v
 PLACED_DEF := $(FLOW_DIR)/rawson_aec.def
+FINAL_DIR := $(FLOW_DIR)/final
+FINAL_DEF := $(FINAL_DIR)/rawson_aec.def
+FINAL_GDS := $(FINAL_DIR)/rawson_aec.gds
+KLAYOUT ?= klayout
 KIT_LEFS := $(FLOW_HOME)/platforms/ihp-sg13g2/lef/sg13g2_tech.lef \
   $(FLOW_HOME)/platforms/ihp-sg13g2/lef/sg13g2_stdcell.lef \
   $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram/lef/RM_IHPSG13_1P_512x64_c2_bm_bist.lef \
   $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram/lef/RM_IHPSG13_1P_256x32_c2_bm_bist.lef
 
-.PHONY: synth floorplan scan power global spares stitch place place-checks check-floorplan check-spares place-early place-image FORCE
+.PHONY: synth floorplan scan power global spares stitch place cts route final gds clock-report place-checks check-floorplan check-spares place-early place-image FORCE
 
 # Content stamps
 # A stamp holds the hash of a file and is rewritten only when the hash
@@ -64,6 +68,9 @@ $(eval $(call stage,5_spares,flow/spares.tcl $(FLOW_DIR)/4_global.odb))
 $(eval $(call stage,6_stitch,flow/scan_stitch.tcl $(FLOW_DIR)/5_spares.odb))
 $(eval $(call stage,7_detail,flow/place_detail.tcl $(FLOW_DIR)/6_stitch.odb))
 
+$(eval $(call stage,8_cts,flow/cts.tcl $(FLOW_DIR)/7_detail.odb))
+$(eval $(call stage,10_route,flow/route.tcl $(FLOW_DIR)/8_cts.odb))
+
 $(PLACED_DEF): $(FLOW_DIR)/7_detail.odb
 
 floorplan: $(FLOW_DIR)/1_floorplan.odb
@@ -73,6 +80,29 @@ global: $(FLOW_DIR)/4_global.odb
 spares: $(FLOW_DIR)/5_spares.odb
 stitch: $(FLOW_DIR)/6_stitch.odb
 place: $(FLOW_DIR)/7_detail.odb
+cts: $(FLOW_DIR)/8_cts.odb
+route: $(FLOW_DIR)/10_route.odb
+final: $(FINAL_DEF)
+gds: $(FINAL_GDS)
+
+# Final views: DEF and netlist of the routed design, and the filled GDS
+$(FINAL_DEF): $(FLOW_DIR)/10_route.odb $(call stamp,flow/final.tcl $(FLOW_COMMON))
+	@mkdir -p $(dir $@)
+	@echo "final DEF and netlist"
+	@FLOW_DIR=$(FLOW_DIR) $(PNR_RUN) flow/final.tcl > $(FLOW_DIR)/final.log 2>&1 \
+	  || { tail -20 $(FLOW_DIR)/final.log; exit 1; }
+
+$(FINAL_GDS): $(FINAL_DEF) $(call stamp,flow/gds.py flow/fill.py)
+	@echo "GDS merge and fill"
+	@$(KLAYOUT) -zz -rd def_file=$(FINAL_DEF) -rd out_file=$(FINAL_DIR)/unfilled.gds -r flow/gds.py > $(FINAL_DIR)/gds.log 2>&1 \
+	  || { tail -20 $(FINAL_DIR)/gds.log; exit 1; }
+	@$(KLAYOUT) -zz -rd in_file=$(FINAL_DIR)/unfilled.gds -rd out_file=$@ -r flow/fill.py > $(FINAL_DIR)/fill.log 2>&1 \
+	  || { tail -20 $(FINAL_DIR)/fill.log; exit 1; }
+	@cat $(FINAL_DIR)/fill.log
+
+# Clock report of the tree: insertion delay and skew by group
+clock-report: $(FLOW_DIR)/8_cts.odb scripts/clock_report.tcl
+	CLOCK_DB=$(FLOW_DIR)/8_cts.odb CLOCK_REPORT=$(FLOW_DIR)/clock_report.txt $(PNR_RUN) scripts/clock_report.tcl
 
 # Placement checks
 place-checks: check-floorplan check-spares
