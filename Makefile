@@ -141,9 +141,10 @@ cases:
 signoff-ci:
 	$(CHECK) signoff-ci signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,mutants --out $(SIGNOFF_OUT)/ci
 
-# Layout as far as the flow goes, and its checks
-ci-layout: place
+# Layout through detailed routing, and its checks
+ci-layout: place final
 	$(CHECK) place_slack $(PYTHON) scripts/check_slack.py $(FLOW_DIR)/7_detail.log
+	$(CHECK) route $(PYTHON) scripts/check_route.py $(FLOW_DIR)/10_route.log
 	$(CHECK) floorplan $(PYTHON) scripts/check_floorplan.py $(PLACED_DEF) $(addprefix --lef ,$(KIT_LEFS))
 	$(CHECK) spares $(PYTHON) scripts/check_spares.py $(PLACED_DEF) $(addprefix --lef ,$(KIT_LEFS))
 	$(CHECK) early signoff run $(SIGNOFF_CONFIG) --early $(PLACED_DEF) --out $(SIGNOFF_OUT)/early
