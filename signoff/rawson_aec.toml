@@ -102,3 +102,9 @@ input_ns = [0.0, 10.0]
 name = "tdo*"
 modes = ["shift"]
 output_ns = [0.0, 10.0]
+
+# feed points of the rails, five a rail on TopMetal2 at the north and south
+# core edges, as the power grid stage places them
+[power]
+sources.VDD = [["TopMetal2", 635.04, 2327.90], ["TopMetal2", 1884.96, 2327.90], ["TopMetal2", 3134.88, 2327.90], ["TopMetal2", 1260.00, 18.34], ["TopMetal2", 2509.92, 18.34]]
+sources.VSS = [["TopMetal2", 1260.00, 2347.90], ["TopMetal2", 2509.92, 2347.90], ["TopMetal2", 635.04, 38.34], ["TopMetal2", 1884.96, 38.34], ["TopMetal2", 3134.88, 38.34]]
