@@ -57,6 +57,19 @@ proc save_stage {name} {
   puts "saved $flow_dir/$name.odb"
 }
 
+# Names of the clock tree's buffers and inverters, and of the SRAM clock
+# gates and their wire buffers
+proc clock_tree_cells {} {
+  set names {}
+  foreach inst [[ord::get_db_block] getInsts] {
+    set name [$inst getName]
+    if {[string match clkbuf_* $name] || [string match *_clock_gate $name] || [string match *_clock_buffer_* $name]} {
+      lappend names [string map {\\ {}} $name]
+    }
+  }
+  return $names
+}
+
 # Whether a flip-flop stays out of the scan chains
 proc scan_excluded {name} {
   global scan_exclude

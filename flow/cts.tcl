@@ -91,20 +91,23 @@ proc driver_location {net} {
   return {}
 }
 
-# Run a buffered wire from a branch to a clock pin, first along the
-# branch driver's column, then along the pin's row, and return its buffers
-proc run_wire {branch iterm name} {
-  global block dbu sram_clock_buffer sram_wire_step
+# Run a wire of a given number of buffers from a branch to a clock pin,
+# first along the branch driver's column, then along the pin's row, and
+# return its buffers
+# The first buffer stands beside the branch's driver, so that the branch
+# carries one more pin and no long wire. Buffers beyond those that the length
+# needs stand closer together and add delay.
+proc run_wire {branch iterm name steps} {
+  global block dbu sram_clock_buffer
   lassign [driver_location $branch] x0 y0
   set box [$iterm getBBox]
   set x1 [expr {([$box xMin] + [$box xMax]) / 2}]
   set y1 [expr {([$box yMin] + [$box yMax]) / 2}]
   set length [expr {abs($x1 - $x0) + abs($y1 - $y0)}]
-  set steps [expr {int(ceil(double($length) / ($sram_wire_step * $dbu)))}]
   set master [[ord::get_db] findMaster $sram_clock_buffer]
   set net $branch
   set buffers {}
-  for {set step 1} {$step < $steps} {incr step} {
+  for {set step 0} {$step < $steps} {incr step} {
     set along [expr {$length * $step / $steps}]
     if {$along <= abs($y1 - $y0)} {
       set x $x0
@@ -113,11 +116,11 @@ proc run_wire {branch iterm name} {
       set x [expr {$x0 + ($x1 > $x0 ? 1 : -1) * ($along - abs($y1 - $y0))}]
       set y $y1
     }
-    set buffer [odb::dbInst_create $block $master ${name}_$step]
+    set buffer [odb::dbInst_create $block $master ${name}_buffer_$step]
     $buffer setLocation [expr {round($x)}] [expr {round($y)}]
     $buffer setPlacementStatus PLACED
     [$buffer findITerm A] connect $net
-    set net [odb::dbNet_create $block [$buffer getName]]
+    set net [odb::dbNet_create $block ${name}_$step]
     $net setSigType CLOCK
     [$buffer findITerm X] connect $net
     lappend buffers $buffer
@@ -174,7 +177,7 @@ dict for {inst gated} $srams {
   foreach pin {GATE SCE} {
     [$copy findITerm $pin] connect [[$gate findITerm $pin] getNet]
   }
-  set net [odb::dbNet_create $block [$copy getName]]
+  set net [odb::dbNet_create $block [string map {\\ {} . _ [ _ ] _} [$inst getName]]_gated_clock]
   $net setSigType CLOCK
   [$copy findITerm GCLK] connect $net
   [$inst findITerm A_CLK] connect $net
@@ -209,15 +212,17 @@ for {set round 1} {$round <= 4 && [llength $todo]} {incr round} {
       }
       lassign $location x y
       set distance [expr {(abs($x - $pin_x) + abs($y - $pin_y)) / $dbu}]
-      set steps [expr {max(0, int(ceil($distance / $sram_wire_step)) - 1)}]
+      set shortest [expr {int(ceil($distance / $sram_wire_step))}]
+      set wanted [expr {round(([dict get $aims $inst] - $arrival - $gate_delay - [dict get $offsets $inst]) / $buffer_delay)}]
+      set steps [expr {max($shortest, $wanted)}]
       set extra [expr {$gate_delay + $buffer_delay * $steps + [dict get $offsets $inst]}]
-      set miss [expr {abs($arrival + $extra - [dict get $aims $inst]) + 0.02 * $steps}]
+      set miss [expr {abs($arrival + $extra - [dict get $aims $inst]) + 0.01 * $steps}]
       if {$best eq {} || $miss < [lindex $best 0]} {
-        set best [list $miss $net]
+        set best [list $miss $net $steps]
       }
     }
     set name [string map {\\ {} . _ [ _ ] _} [$inst getName]]_clock
-    dict set wires $inst [run_wire [lindex $best 1] $input $name]
+    dict set wires $inst [run_wire [lindex $best 1] $input $name [lindex $best 2]]
   }
   detailed_placement
   estimate_parasitics -placement
@@ -257,8 +262,11 @@ for {set round 1} {$round <= 4 && [llength $todo]} {incr round} {
     set buffer_delay [expr {($n * $sum_xy - $sum_x * $sum_y) / $spread}]
     set gate_delay [expr {($sum_y - $buffer_delay * $sum_x) / $n}]
   }
+  # Hold each SRAM's own correction within 0.3 ns, since it belongs to the
+  # wire it was measured on and would otherwise steer the next round off
+  # every branch.
   foreach {inst x y} $samples {
-    dict set offsets $inst [expr {$y - $gate_delay - $buffer_delay * $x}]
+    dict set offsets $inst [expr {max(-0.3, min(0.3, $y - $gate_delay - $buffer_delay * $x))}]
   }
   puts [format "SRAM clock fit: gate %.3f ns, each buffered step %.3f ns" $gate_delay $buffer_delay]
   puts [format "SRAM clock round %d: worst miss of the aim %.3f ns, %d SRAMs to correct" $round $worst [llength $todo]]
@@ -270,11 +278,19 @@ estimate_parasitics -placement
 report_worst_slack -max
 report_worst_slack -min
 
+# Keep the clock tree out of the data path repair
+# Setup repair otherwise resized a trunk inverter of clk down to the smallest
+# size, which delayed most registers by 1.0 ns with a slew of 1.2 ns.
+set tree_cells [clock_tree_cells]
+set_dont_touch [get_cells $tree_cells]
+puts "clock tree: [llength $tree_cells] cells kept from repair"
+
 # Repair setup, then hold at both corners
 repair_timing -setup
 repair_timing -hold -hold_margin $hold_margin
 detailed_placement
 check_placement -verbose
+unset_dont_touch [get_cells $tree_cells]
 
 # Reports
 estimate_parasitics -placement

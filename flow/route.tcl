@@ -19,6 +19,10 @@ estimate_parasitics -global_routing
 report_worst_slack -max
 report_worst_slack -min
 
+# Keep the clock tree out of the data path repair
+set tree_cells [clock_tree_cells]
+set_dont_touch [get_cells $tree_cells]
+
 # Repair setup and hold on the global routes at both corners
 # Hold buffers take some setup slack, which the second setup repair wins back.
 # The margin covers the legalizing and rerouting after it, which cost the
@@ -35,6 +39,8 @@ repair_timing -setup
 detailed_placement
 global_route -start_incremental
 global_route -end_incremental
+
+unset_dont_touch [get_cells $tree_cells]
 
 # Repair antennas on the global routes
 repair_antennas $antenna_diode -ratio_margin $antenna_margin
