@@ -4,7 +4,8 @@ Runs
 Each row is one run of the flow at full size. Timing is at the slow corner
 with 5% derates and 0.25 ns of setup uncertainty, against ideal clocks and
 placement parasitics until the clock tree is built. Overflow is the global
-placer's density overflow. Area is the placed cell and macro area.
+placer's density overflow before routing, and the global router's edges with
+more wires than free tracks after it. Area is the placed cell and macro area.
 
 .. list-table::
    :header-rows: 1
@@ -69,3 +70,73 @@ placer's density overflow. Area is the placed cell and macro area.
      - not routed
      - 5.681
      - First placement
+   * - Clock tree, SRAM gates on early branches
+     - 2
+     - clock tree
+     - met (estimate)
+     - 0
+     - met, 0.1 ns margin
+     -
+     - not routed
+     - 5.805
+     - Clock tree and routing
+   * - Routing, rail vias at the SRAM pins
+     - 2
+     - detailed routing
+     - -0.39 (estimate)
+     - -4.42 (estimate)
+     - +0.10 (estimate)
+     - 12 edges
+     - 666 (not closed)
+     - 5.831
+     - Clock tree and routing
+   * - Routing, SRAM pins cleared
+     - 2
+     - detailed routing
+     - +0.19 (estimate)
+     - 0
+     - +0.10 (estimate)
+     - 10 edges after repair
+     - 0
+     - 5.846
+     - Clock tree and routing
+   * - Sign-off timing of that route
+     - 2
+     - slack, electrical, clocks
+     - -0.714
+     - -2.034
+     - +0.058
+     -
+     - 0
+     - 5.846
+     - Clock tree and routing
+   * - Clock tree kept from repair, taps limited to the fanout
+     - 2
+     - global routing
+     - -1.10 (estimate)
+     - -16.04 (estimate)
+     - +0.10 (estimate)
+     - 8 edges
+     - not routed
+     - 5.79
+     - Clock tree and routing
+   * - Tree kept from repair, SRAM wires padded
+     - 2
+     - detailed routing
+     - +0.02 (estimate)
+     - 0
+     - +0.10 (estimate)
+     - 18 edges after repair
+     - 0
+     - 5.844
+     - Clock tree and routing
+   * - Sign-off timing of that route
+     - 2
+     - slack, electrical, clocks
+     - -0.434
+     - -3.317
+     - +0.059
+     -
+     - 0
+     - 5.844
+     - Clock tree and routing
