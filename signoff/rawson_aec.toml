@@ -108,3 +108,59 @@ output_ns = [0.0, 10.0]
 [power]
 sources.VDD = [["TopMetal2", 635.04, 2327.90], ["TopMetal2", 1884.96, 2327.90], ["TopMetal2", 3134.88, 2327.90], ["TopMetal2", 1260.00, 18.34], ["TopMetal2", 2509.92, 18.34]]
 sources.VSS = [["TopMetal2", 1260.00, 2347.90], ["TopMetal2", 2509.92, 2347.90], ["TopMetal2", 635.04, 38.34], ["TopMetal2", 1884.96, 38.34], ["TopMetal2", 3134.88, 38.34]]
+
+# Clock-domain crossings
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_apb.req", "u_regs.ack", "u_tap.start_toggle", "u_mbist.done", "u_mbist.fail", "u_mbist.running"]
+reason = "four-phase APB request and acknowledge, the BIST start toggle from the TAP and the BIST status into the TAP, each through a two-flop synchronizer"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_apb.req_addr", "u_apb.req_wdata", "u_apb.req_write", "u_regs.ack_rdata"]
+reason = "held transfer and read data, loaded only at the start of a transfer and read only after the synchronized request or acknowledge, and held until both ends are idle"
+
+[[crossing]]
+scheme = "reset"
+from = ["rst_n"]
+to = ["u_core_reset.stage1_q", "u_core_reset.stage2_q"]
+modes = ["func"]
+reason = "the core reset is released through its own two-flop reset synchronizer"
+
+[[crossing]]
+scheme = "reset"
+from = ["presetn"]
+to = ["u_apb_reset.stage1_q", "u_apb_reset.stage2_q"]
+modes = ["func"]
+reason = "the APB reset is released through its own two-flop reset synchronizer"
+
+[[crossing]]
+scheme = "reset"
+from = ["u_apb_reset.stage2_q", "u_core_reset.stage2_q"]
+reason = "each domain's synchronized reset enters the other domain only as its reset state, through a two-flop synchronizer"
+
+[[crossing]]
+scheme = "reset"
+from = ["trst_n"]
+to = ["u_mbist.u_tap_state.stage1_q"]
+reason = "the TAP reset enters the core only through a two-flop synchronizer, as the TAP's reset state"
+
+# TAP reset acts directly on the TAP, as IEEE 1149.1 expects
+[[crossing]]
+scheme = "other"
+from = ["trst_n"]
+reason = "trst_n resets the TAP controller, its instruction register and data registers directly, so the first rising tck edge after release acts; the TAP is idle in tck while trst_n is released"
+
+# reset synchronizers are bypassed in test mode
+[[crossing]]
+scheme = "other"
+from = ["rst_n", "presetn"]
+modes = ["shift"]
+reason = "in test_mode the reset synchronizers are bypassed, so the tester's rst_n and presetn act on every flip-flop directly; both are static while the chains shift"
+
+# APB word addresses
+[[allow]]
+what = "unread_input"
+names = ["apb_addr[0]", "apb_addr[1]"]
+reason = "the registers are 32-bit words, so the two byte-address bits are ignored, as the interface specification states"
