@@ -1,0 +1,86 @@
+#!/bin/sh
+# Rawson-AEC equivalence of a netlist with the RTL
+
+set -eu
+root=$(cd "$(dirname "$0")/.." && pwd)
+step=${1:?usage: tools/equiv.sh synth|place NETLIST FOLDER}
+netlist=${2:?usage: tools/equiv.sh synth|place NETLIST FOLDER}
+folder=${3:?usage: tools/equiv.sh synth|place NETLIST FOLDER}
+lanes=${LANES:-2}
+
+fail() {
+  echo "FAIL equivalence $step: $1"
+  exit 1
+}
+
+case $step in
+  synth | place) ;;
+  *) fail "unknown step, give synth or place" ;;
+esac
+[ -f "$netlist" ] || fail "no netlist $netlist"
+
+# Name the slow libraries, macros last
+platform_lib=$FLOW_HOME/platforms/ihp-sg13g2/lib
+sram_lib=$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_sram/lib
+libs="$platform_lib/sg13g2_stdcell_slow_1p08V_125C.lib
+  $sram_lib/RM_IHPSG13_1P_512x64_c2_bm_bist_slow_1p08V_125C.lib
+  $sram_lib/RM_IHPSG13_1P_256x32_c2_bm_bist_slow_1p08V_125C.lib"
+lib_options=""
+liberty=""
+for lib in $libs; do
+  [ -f "$lib" ] || fail "no library $lib"
+  lib_options="$lib_options --lib $lib"
+  liberty="$liberty${liberty:+, }'$lib'"
+done
+
+# Work in the real folder with the inputs one level below
+# eqcheck refuses a path through a symbolic link and inputs in its working
+# folder, and the build folder is a link.
+mkdir -p "$folder/in"
+work=$(cd "$folder" && pwd -P)
+rm -f "$work"/in/* "$work"/job.yaml "$work"/report.json "$work"/eqcheck.log "$work"/eqcheck.out "$work"/eqcheck.status
+
+# Write the reference of the RTL
+# The netlist of the layout has the scan chains stitched, so the scan outputs,
+# which the RTL ties to zero, come off both designs, and scan_en is held at 0.
+remove_options=""
+constants=""
+if [ "$step" = place ]; then
+  remove_options="--remove-port scan_out"
+  constants="constants: {scan_en: 0}"
+fi
+echo "equivalence $step: writing the reference of the RTL at LANES=$lanes"
+# shellcheck disable=SC2086
+if ! gatesyn ref --top rawson_aec -G "LANES=$lanes" $lib_options $remove_options --threads 4 \
+    --findings "$work/ref.findings" -o "$work/in/ref.v" "$root"/rtl/*.sv > "$work/ref.log" 2>&1; then
+  tail -20 "$work/ref.log"
+  fail "the reference was not written"
+fi
+grep -v '^wire \|^memory \|^module \|^file ' "$work/ref.findings" | sed 's/^/equivalence '"$step"': reference finding: /' || true
+
+# Copy the netlist, without the scan outputs where it has them
+echo "equivalence $step: reading $netlist"
+if [ "$step" = place ]; then
+  perl -0pe 's/,\s*scan_out\)/)/; s/\bscan_out,\s*//; s/\boutput \[15:0\] scan_out;/wire [15:0] scan_out;/' \
+    "$netlist" > "$work/in/net.v"
+  grep -q '^ *wire \[15:0\] scan_out;' "$work/in/net.v" || fail "no scan_out port to take off in $netlist"
+else
+  cp "$netlist" "$work/in/net.v"
+fi
+
+# Write the job
+sed -e "s|@LIBERTY@|$liberty|" -e "s|@CONSTANTS@|$constants|" -e '/^$/d' \
+  "$root/tools/equiv/job.yaml" > "$work/job.yaml"
+
+# Prove
+echo "equivalence $step: proving with eqcheck in $work"
+start=$(date +%s)
+(cd "$work" && { eqcheck --config job.yaml 2>&1 && echo 0 > eqcheck.status || echo $? > eqcheck.status; } \
+  | tee eqcheck.out | grep --line-buffered 'search is at work' | sed "s/^/equivalence $step: /")
+status=$(cat "$work/eqcheck.status" 2>/dev/null || echo 5)
+seconds=$(($(date +%s) - start))
+grep -h 'Verdict\|difference' "$work/eqcheck.out" | sed 's/^.*\[eqcheck\] //' | head -20
+if [ "$status" -ne 0 ]; then
+  fail "eqcheck ended with exit $status after $seconds s, see $work/eqcheck.out"
+fi
+echo "PASS equivalence $step: proved in $seconds s"
