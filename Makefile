@@ -123,6 +123,9 @@ place-image: $(FLOW_DIR)/placed.png
 $(FLOW_DIR)/placed.png: $(PLACED_DEF) scripts/place_image.tcl
 	QT_QPA_PLATFORM=offscreen PLACED_DEF=$(PLACED_DEF) IMAGE=$@ $(OPENROAD) -exit scripts/place_image.tcl
 
+include tools/equiv.mk
+include tools/verify.mk
+
 # Model, bench and sign-off checks
 # Each check runs under its key in signoff/pending, so that a listed miss is
 # reported and lets the rest go on.
@@ -130,7 +133,7 @@ CHECK := scripts/run_check.sh
 SIGNOFF_CONFIG := signoff/rawson_aec.toml
 SIGNOFF_OUT := build/signoff
 
-.PHONY: test cases signoff-ci ci ci-layout ci-summary figures
+.PHONY: test cases signoff-ci ci ci-layout ci-netlists ci-summary figures
 
 test:
 	$(CHECK) model $(PYTHON) -m pytest -q model
@@ -149,11 +152,20 @@ ci-layout: place final
 	$(CHECK) spares $(PYTHON) scripts/check_spares.py $(PLACED_DEF) $(addprefix --lef ,$(KIT_LEFS))
 	$(CHECK) early signoff run $(SIGNOFF_CONFIG) --early $(PLACED_DEF) --out $(SIGNOFF_OUT)/early
 
+# Equivalence and simulation of the netlists
+# The routed netlist's proof runs outside CI, because it takes about half an
+# hour and ends undecided (see signoff/pending).
+ci-netlists: final
+	$(CHECK) equiv_synth $(MAKE) equiv-synth
+	$(CHECK) four_state $(MAKE) four-state
+	$(CHECK) scan_shift $(MAKE) scan-shift
+
 ci:
 	@rm -f build/ci/results.txt
 	$(MAKE) test
 	$(MAKE) signoff-ci
 	$(MAKE) ci-layout
+	$(MAKE) ci-netlists
 	$(MAKE) ci-summary
 
 ci-summary:
