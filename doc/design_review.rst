@@ -37,8 +37,10 @@ or run has been done and what it showed.
      - The start-up clear writes zero to all 24 SRAMs, the sample SRAMs
        included.
      - Bench runs ``workload`` (all-ones start) and ``first_blocks`` (random
-       start) pass on RTL. The sign-off's gate-level runs and the four-state
-       simulation of the control outputs have not been run yet.
+       start) pass on RTL, the sign-off's gate-level runs from three random
+       starts and all ones pass on the synthesized and routed netlists, and
+       the four-state simulation shows no unknown control or east output
+       after reset on the RTL and the synthesized netlist.
    * - R3
      - A reset of one clock domain alone made the core replay the last APB
        write, left a transfer waiting without bound, or restarted BIST over
@@ -74,8 +76,11 @@ or run has been done and what it showed.
      - medium
      - SRAM clock pins about 1.0 ns ahead of their registers, hold repair at
        both corners, 3,000 hold cells budgeted.
-     - Timing after the clock tree and at sign-off in both modes. Status: not
-       run yet (the flow has not reached the clock tree).
+     - Timing after the clock tree and at sign-off in both modes. Status:
+       hold is met at +0.058 ns on the routed, extracted layout in both modes
+       at every corner, with about 7,200 hold buffers against the 3,000
+       budgeted. The SRAM clock leads are 0.56 to 1.72 ns at the slow corner
+       against the 1.0 ns aim, so the lead is still open.
    * - R7
      - The last write-backs of an update pass met the first reads of the
        constraint pass on the same SRAM.
@@ -108,8 +113,9 @@ or run has been done and what it showed.
      - medium
      - Burst power is the filter pass of a block with far-end speech and
        adaptation on, and the workload run prints its window.
-     - ``signoff run --only power,ir`` with that window. Status: not run
-       yet.
+     - ``signoff run --only power,ir`` with that window. Status: power in
+       the window is 92.2 mW; the drop was not judged because the whole run
+       was stopped first.
    * - S1
      - BIST overwrote all 24 SRAMs, a strobe could arrive during the test,
        and normal operation resumed on March patterns as weights, delay
