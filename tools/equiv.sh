@@ -1,11 +1,10 @@
 #!/bin/sh
-# Rawson-AEC equivalence of a netlist with the RTL
+# Rawson-AEC equivalence of the netlists
 
 set -eu
 root=$(cd "$(dirname "$0")/.." && pwd)
-step=${1:?usage: tools/equiv.sh synth|place NETLIST FOLDER}
-netlist=${2:?usage: tools/equiv.sh synth|place NETLIST FOLDER}
-folder=${3:?usage: tools/equiv.sh synth|place NETLIST FOLDER}
+usage="usage: tools/equiv.sh synth|place NETLIST FOLDER | route PLACED_NETLIST ROUTED_NETLIST FOLDER"
+step=${1:?$usage}
 lanes=${LANES:-2}
 
 fail() {
@@ -13,9 +12,28 @@ fail() {
   exit 1
 }
 
+# Name the designs
+# synth and place prove a netlist against the RTL. route proves the routed
+# netlist against the placed one, register by register, since the clock tree
+# copies the SRAM clock gates and the proof against the RTL then finds no
+# relation between the registers within its budget.
 case $step in
-  synth | place) ;;
-  *) fail "unknown step, give synth or place" ;;
+  synth | place)
+    [ $# -eq 3 ] || fail "$usage"
+    golden=""
+    netlist=$2
+    folder=$3
+    ;;
+  route)
+    [ $# -eq 4 ] || fail "$usage"
+    golden=$2
+    netlist=$3
+    folder=$4
+    [ -f "$golden" ] || fail "no netlist $golden"
+    ;;
+  *)
+    fail "$usage"
+    ;;
 esac
 [ -f "$netlist" ] || fail "no netlist $netlist"
 
@@ -40,37 +58,52 @@ mkdir -p "$folder/in"
 work=$(cd "$folder" && pwd -P)
 rm -f "$work"/in/* "$work"/job.yaml "$work"/report.json "$work"/eqcheck.log "$work"/eqcheck.out "$work"/eqcheck.status
 
-# Write the reference of the RTL
-# The netlist of the layout has the scan chains stitched, so the scan outputs,
-# which the RTL ties to zero, come off both designs, and scan_en is held at 0.
-remove_options=""
-constants=""
-if [ "$step" = place ]; then
-  remove_options="--remove-port scan_out"
-  constants="constants: {scan_en: 0}"
-fi
-echo "equivalence $step: writing the reference of the RTL at LANES=$lanes"
-# shellcheck disable=SC2086
-if ! gatesyn ref --top rawson_aec -G "LANES=$lanes" $lib_options $remove_options --threads 4 \
-    --findings "$work/ref.findings" -o "$work/in/ref.v" "$root"/rtl/*.sv > "$work/ref.log" 2>&1; then
-  tail -20 "$work/ref.log"
-  fail "the reference was not written"
-fi
-grep -v '^wire \|^memory \|^module \|^file ' "$work/ref.findings" | sed 's/^/equivalence '"$step"': reference finding: /' || true
+if [ "$step" = route ]; then
 
-# Copy the netlist, without the scan outputs where it has them
-echo "equivalence $step: reading $netlist"
-if [ "$step" = place ]; then
-  perl -0pe 's/,\s*scan_out\)/)/; s/\bscan_out,\s*//; s/\boutput \[15:0\] scan_out;/wire [15:0] scan_out;/' \
-    "$netlist" > "$work/in/net.v"
-  grep -q '^ *wire \[15:0\] scan_out;' "$work/in/net.v" || fail "no scan_out port to take off in $netlist"
-else
+  # Copy both netlists whole, scan chains included
+  echo "equivalence $step: reading $golden and $netlist"
+  cp "$golden" "$work/in/golden.v"
   cp "$netlist" "$work/in/net.v"
+  template=$root/tools/equiv/layout.yaml
+  constants=""
+
+else
+
+  # Write the reference of the RTL
+  # The netlist of the layout has the scan chains stitched, so the scan
+  # outputs, which the RTL ties to zero, come off both designs, and scan_en is
+  # held at 0.
+  remove_options=""
+  constants=""
+  if [ "$step" = place ]; then
+    remove_options="--remove-port scan_out"
+    constants="constants: {scan_en: 0}"
+  fi
+  echo "equivalence $step: writing the reference of the RTL at LANES=$lanes"
+  # shellcheck disable=SC2086
+  if ! gatesyn ref --top rawson_aec -G "LANES=$lanes" $lib_options $remove_options --threads 4 \
+      --findings "$work/ref.findings" -o "$work/in/ref.v" "$root"/rtl/*.sv > "$work/ref.log" 2>&1; then
+    tail -20 "$work/ref.log"
+    fail "the reference was not written"
+  fi
+  grep -v '^wire \|^memory \|^module \|^file ' "$work/ref.findings" \
+    | sed "s/^/equivalence $step: reference finding: /" || true
+
+  # Copy the netlist, without the scan outputs where it has them
+  echo "equivalence $step: reading $netlist"
+  if [ "$step" = place ]; then
+    perl -0pe 's/,\s*scan_out\)/)/; s/\bscan_out,\s*//; s/\boutput \[15:0\] scan_out;/wire [15:0] scan_out;/' \
+      "$netlist" > "$work/in/net.v"
+    grep -q '^ *wire \[15:0\] scan_out;' "$work/in/net.v" || fail "no scan_out port to take off in $netlist"
+  else
+    cp "$netlist" "$work/in/net.v"
+  fi
+  template=$root/tools/equiv/rtl.yaml
+
 fi
 
 # Write the job
-sed -e "s|@LIBERTY@|$liberty|" -e "s|@CONSTANTS@|$constants|" -e '/^$/d' \
-  "$root/tools/equiv/job.yaml" > "$work/job.yaml"
+sed -e "s|@LIBERTY@|$liberty|" -e "s|@CONSTANTS@|$constants|" -e '/^$/d' "$template" > "$work/job.yaml"
 
 # Prove
 echo "equivalence $step: proving with eqcheck in $work"
