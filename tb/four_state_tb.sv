@@ -306,7 +306,7 @@ module four_state_tb;
     end
     $display("%t: IDCODE %h", $realtime, data);
 
-    // Run samples through the first block and its estimates
+    // Run samples through three blocks and their estimates
     for (int n = 0; n < samples; n++) begin
       give_sample(n);
       if (n % 16 == 15) begin
