@@ -153,10 +153,9 @@ ci-layout: place final
 	$(CHECK) early signoff run $(SIGNOFF_CONFIG) --early $(PLACED_DEF) --out $(SIGNOFF_OUT)/early
 
 # Equivalence and simulation of the netlists
-# The routed netlist's proof runs outside CI, because it takes about half an
-# hour and ends undecided (see signoff/pending).
 ci-netlists: final
 	$(CHECK) equiv_synth $(MAKE) equiv-synth
+	$(CHECK) equiv_place $(MAKE) equiv-place
 	$(CHECK) four_state $(MAKE) four-state
 	$(CHECK) scan_shift $(MAKE) scan-shift
 
