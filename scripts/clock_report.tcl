@@ -21,7 +21,11 @@ read_sdc constraints/func.sdc
 source $rc_script
 if {[info exists ::env(CLOCK_SPEF)]} {
   foreach corner {slow fast} {
-    read_spef -corner $corner $::env(CLOCK_SPEF)
+    set spef $::env(CLOCK_SPEF)
+    if {[info exists ::env(CLOCK_SPEF_[string toupper $corner])]} {
+      set spef $::env(CLOCK_SPEF_[string toupper $corner])
+    }
+    read_spef -corner $corner $spef
   }
 } else {
   estimate_parasitics -placement
@@ -97,6 +101,7 @@ proc spread {values} {
 
 # Measure each group at each corner
 set failures {}
+set judged {}
 set out [open $report_file w]
 puts $out [format "%-6s %-16s %6s %8s %8s %8s %8s" corner group count min mean max skew]
 foreach corner {slow fast} {
@@ -141,6 +146,9 @@ foreach corner {slow fast} {
     set line [format "%-6s %-16s %6d %8.3f %8.3f %8.3f %8.3f" $corner $group [llength $list] $low $mean $high $skew]
     puts $out $line
     puts $line
+    if {$corner eq "slow" && $group eq "flip-flops"} {
+      set judged [list skew $skew CLOCK_MAX_SKEW insertion $high CLOCK_MAX_INSERTION]
+    }
   }
   if {[llength [dict get $values flops]] && [llength [dict get $values port_flops]]} {
     set mean [lindex [spread [dict get $values flops]] 1]
@@ -151,6 +159,22 @@ foreach corner {slow fast} {
       }
     }
   }
+}
+
+# Judge the flip-flops' skew and insertion delay at the slow corner
+# The specification states no limit for either, so both come from the
+# environment, and a figure without a limit is reported only.
+foreach {name value variable} $judged {
+  if {![info exists ::env($variable)]} {
+    set line [format "flip-flop %s %.3f ns at the slow corner, not judged: %s not given" $name $value $variable]
+  } elseif {$value > $::env($variable)} {
+    set line [format "flip-flop %s %.3f ns at the slow corner, over %s = %s ns" $name $value $variable $::env($variable)]
+    lappend failures [format "slow: flip-flop %s %.3f ns over the limit of %s ns" $name $value $::env($variable)]
+  } else {
+    set line [format "flip-flop %s %.3f ns at the slow corner, within %s = %s ns" $name $value $variable $::env($variable)]
+  }
+  puts $out $line
+  puts $line
 }
 
 # Scan enable tree
