@@ -5,7 +5,7 @@ SYNTH_NETLIST ?= $(NETLIST)
 FINAL_NETLIST ?= $(FINAL_DIR)/rawson_aec.v
 SCAN_REPORT ?= $(FLOW_DIR)/scan_chains.txt
 
-.PHONY: four-state four-state-netlist scan-shift
+.PHONY: four-state four-state-netlist scan-shift mbist-netlist mbist-netlist-synth mbist-netlist-fault
 
 # Four states from reset, on the RTL and on the synthesized netlist
 four-state:
@@ -17,3 +17,14 @@ four-state-netlist: $(SYNTH_NETLIST)
 # Scan shift through every chain of the routed netlist
 scan-shift: $(FINAL_NETLIST)
 	VERIFY_DIR=$(VERIFY_DIR) tools/scan_shift.sh $(FINAL_NETLIST) $(SCAN_REPORT)
+
+# Memory BIST through the TAP on the routed and synthesized netlists
+mbist-netlist: $(FINAL_NETLIST)
+	VERIFY_DIR=$(VERIFY_DIR) tools/mbist_netlist.sh $(FINAL_NETLIST)
+
+mbist-netlist-synth: $(SYNTH_NETLIST)
+	VERIFY_DIR=$(VERIFY_DIR) MBIST_FOLDER=mbist_synth tools/mbist_netlist.sh $(SYNTH_NETLIST)
+
+# The same run on a copy of the routed netlist with one SRAM bit tied off, where it must fail
+mbist-netlist-fault: $(FINAL_NETLIST)
+	VERIFY_DIR=$(VERIFY_DIR) tools/mbist_fault.sh $(FINAL_NETLIST)
