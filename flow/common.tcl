@@ -4,6 +4,33 @@ source flow/settings.tcl
 set flow_dir $::env(FLOW_DIR)
 set_thread_count $threads
 
+# Wire and via values for estimates and extraction
+# Estimates follow the kit's extraction rules, which the sign-off extracts
+# with, rather than the platform's fitted values. The platform gives each
+# Via1 to Via4 cut 2 ohms, also in the database that extraction reads, and
+# the technology LEF 20, which the sign-off takes. Every cut gets the LEF's
+# value, in the estimates and in the database.
+proc set_flow_rc {} {
+  global rc_script rcx_rules tech_lef
+  source $rc_script
+  set_extraction_rules_file -flow $rcx_rules
+  set lef [open $tech_lef]
+  set layer {}
+  set cut 0
+  foreach line [split [read $lef] \n] {
+    if {[regexp {^LAYER (\w+)} $line -> layer]} {
+      set cut 0
+    } elseif {[regexp {^\s*TYPE\s+CUT} $line]} {
+      set cut 1
+    } elseif {$cut && $layer ne "Cont" && [regexp {^\s*RESISTANCE ([\d.eE+-]+)} $line -> ohms]} {
+      set_layer_rc -via $layer -resistance [expr {$ohms / 1000.0}] -fitted
+      [[ord::get_db_tech] findLayer $layer] setResistance $ohms
+      set cut 0
+    }
+  }
+  close $lef
+}
+
 # Read the libraries and a saved stage
 proc load_stage {name} {
   global flow_dir slow_libs rc_script min_routing_layer max_routing_layer layer_adjustments dont_use_cells
@@ -12,7 +39,7 @@ proc load_stage {name} {
   }
   read_db $flow_dir/$name.odb
   read_flow_constraints
-  source $rc_script
+  set_flow_rc
   set_routing_layers -signal $min_routing_layer-$max_routing_layer
   foreach {layer adjustment} $layer_adjustments {
     set_global_routing_layer_adjustment $layer $adjustment
@@ -34,7 +61,7 @@ proc load_stage_corners {name} {
   }
   read_db $flow_dir/$name.odb
   read_flow_constraints
-  source $rc_script
+  set_flow_rc
   set_routing_layers -signal $min_routing_layer-$max_routing_layer
   foreach {layer adjustment} $layer_adjustments {
     set_global_routing_layer_adjustment $layer $adjustment

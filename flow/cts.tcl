@@ -82,6 +82,17 @@ proc driver_arrival {net} {
   return {}
 }
 
+# Loads of a net
+proc net_loads {net} {
+  set count 0
+  foreach iterm [$net getITerms] {
+    if {[$iterm isInputSignal]} {
+      incr count
+    }
+  }
+  return $count
+}
+
 proc driver_location {net} {
   foreach iterm [$net getITerms] {
     if {[$iterm isOutputSignal]} {
@@ -205,6 +216,9 @@ for {set round 1} {$round <= 4 && [llength $todo]} {incr round} {
     lassign [[$input getInst] getLocation] pin_x pin_y
     set best {}
     foreach net $branches {
+      if {[net_loads $net] >= $clock_fanout_limit} {
+        continue
+      }
       set location [driver_location $net]
       set arrival [driver_arrival $net]
       if {$location eq {} || $arrival eq {}} {

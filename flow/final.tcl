@@ -1,7 +1,7 @@
 # Rawson-AEC final views
 
 source flow/common.tcl
-load_stage 10_route
+load_stage 11_eco
 set block [ord::get_db_block]
 set final_dir $flow_dir/final
 file mkdir $final_dir

@@ -14,7 +14,7 @@ foreach lib $slow_libs {
 read_verilog $flow_dir/synth/rawson_aec.v
 link_design rawson_aec
 read_flow_constraints
-source $rc_script
+set_flow_rc
 
 # Sum the cell and macro areas
 set block [ord::get_db_block]

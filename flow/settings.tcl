@@ -16,8 +16,9 @@ foreach name $macro_names {
   lappend fast_libs $sram_dir/lib/${name}_fast_1p32V_m55C.lib
 }
 set rc_script $platform_dir/setRC.tcl
+set rcx_rules $::env(PDK_ROOT)/ihp-sg13g2/libs.tech/librelane/openrcx/IHP_rcx_patterns.rules
 set site CoreSite
-set threads 8
+set threads [expr {[info exists ::env(FLOW_THREADS)] ? $::env(FLOW_THREADS) : 8}]
 
 # Synthesis
 # Scan flip-flops come in after the floorplan, clock gates only where the RTL
@@ -132,21 +133,24 @@ set spare_margin 10.0
 set spare_sample_step 10.0
 
 # Clock tree
-# The kit's fanout limit of 8 binds the leaves of the tree too. Each SRAM
-# clock pin gets its own copy of its unit's clock gate, fed by a buffered wire
-# from an early branch, so that it leads the registers at its pins by about
+# The kit's fanout limit of 8 binds the leaves of the tree too, and the
+# branches that the SRAM clock wires start from. Each SRAM clock pin gets its
+# own copy of its unit's clock gate, fed by a buffered wire from an early
+# branch, so that it leads the registers at its pins by about
 # 1.0 ns at the slow corner, because the SRAM inputs need 0.85 to 1.08 ns of
 # hold there. The gate and wire delays are first guesses, which each round
-# of the choice measures anew. Hold is repaired to a margin of 0.1 ns.
+# of the choice measures anew. Hold is repaired to a margin of 0.05 ns,
+# since the estimates follow the extraction rules.
 set cts_cluster_size 8
+set clock_fanout_limit 8
 set cts_max_skew 0.15
 set sram_clock_lead 1.0
 set sram_clock_tolerance 0.12
-set sram_clock_buffer sg13g2_buf_8
-set sram_wire_step 250.0
+set sram_clock_buffer sg13g2_buf_16
+set sram_wire_step 400.0
 set sram_gate_delay 0.3
-set sram_wire_delay 0.0006
-set hold_margin 0.1
+set sram_wire_delay 0.0003
+set hold_margin 0.05
 
 # Routing
 # The global router keeps more of Metal2 and Metal3 than the placer assumes,
@@ -164,3 +168,10 @@ set decap_cells {sg13g2_decap_8 sg13g2_decap_4}
 set fill_cells {sg13g2_fill_2 sg13g2_fill_1}
 set detail_bottom_layer Metal1
 set route_time_limit 1800
+
+# Timing repair on the routed design
+# The margins stand for what the sign-off's corners add to the rules'
+# nominal wires.
+set eco_rounds 3
+set eco_setup_margin 0.1
+set eco_hold_margin 0.05

@@ -1,0 +1,43 @@
+# Rawson-AEC timing repair on the routed design
+
+source flow/common.tcl
+set ::clock_tree_built 1
+load_stage_corners 10_route
+
+# Keep the clock tree out of the repair
+set tree_cells [clock_tree_cells]
+set_dont_touch [get_cells $tree_cells]
+
+# Repair setup, hold and limits on extracted wires
+# Each round extracts with the kit's rules, repairs, routes the changed nets
+# again and is kept only if it gains. The setup margin covers the sign-off's
+# slow corner, which reads 12% more wire capacitance than the rules' nominal.
+repair_routed_timing -rounds $eco_rounds -setup_margin $eco_setup_margin -hold_margin $eco_hold_margin \
+  -extract_args [list -ext_model_file $rcx_rules] \
+  -route_args [list -bottom_routing_layer $detail_bottom_layer -top_routing_layer $max_routing_layer \
+    -droute_time_limit $route_time_limit]
+unset_dont_touch [get_cells $tree_cells]
+check_placement -verbose
+check_wiring
+check_antennas
+
+# Save before the reports' extraction
+save_stage 11_eco
+
+# Reports on extracted wires
+extract_parasitics -for_timing -ext_model_file $rcx_rules
+foreach corner {slow fast} {
+  puts "corner $corner"
+  report_checks -path_delay max -scenes $corner -group_path_count 1 -format end
+  report_checks -path_delay min -scenes $corner -group_path_count 1 -format end
+}
+report_worst_slack -max
+report_worst_slack -min
+report_tns -max
+report_tns -min
+report_design_area
+report_checks -path_delay max -group_path_count 20 -sort_by_slack -format full_clock_expanded \
+  -fields {slew capacitance fanout} > $flow_dir/eco_setup.rpt
+report_checks -path_delay min -group_path_count 20 -sort_by_slack -format full_clock_expanded \
+  -fields {slew capacitance fanout} > $flow_dir/eco_hold.rpt
+report_check_types -max_slew -max_capacitance -max_fanout -violators > $flow_dir/eco_electrical.rpt
