@@ -19,7 +19,7 @@ KIT_LEFS := $(FLOW_HOME)/platforms/ihp-sg13g2/lef/sg13g2_tech.lef \
   $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram/lef/RM_IHPSG13_1P_512x64_c2_bm_bist.lef \
   $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram/lef/RM_IHPSG13_1P_256x32_c2_bm_bist.lef
 
-.PHONY: synth floorplan scan power global spares stitch place cts route final gds clock-report place-checks check-floorplan check-spares place-early place-image FORCE
+.PHONY: synth floorplan scan power global spares stitch place cts route eco final gds clock-report place-checks check-floorplan check-spares check-decap place-early place-image FORCE
 
 # Content stamps
 # A stamp holds the hash of a file and is rewritten only when the hash
@@ -70,6 +70,7 @@ $(eval $(call stage,7_detail,flow/place_detail.tcl $(FLOW_DIR)/6_stitch.odb))
 
 $(eval $(call stage,8_cts,flow/cts.tcl $(FLOW_DIR)/7_detail.odb))
 $(eval $(call stage,10_route,flow/route.tcl $(FLOW_DIR)/8_cts.odb))
+$(eval $(call stage,11_eco,flow/eco.tcl $(FLOW_DIR)/10_route.odb))
 
 $(PLACED_DEF): $(FLOW_DIR)/7_detail.odb
 
@@ -82,11 +83,12 @@ stitch: $(FLOW_DIR)/6_stitch.odb
 place: $(FLOW_DIR)/7_detail.odb
 cts: $(FLOW_DIR)/8_cts.odb
 route: $(FLOW_DIR)/10_route.odb
+eco: $(FLOW_DIR)/11_eco.odb
 final: $(FINAL_DEF)
 gds: $(FINAL_GDS)
 
 # Final views: DEF and netlist of the routed design, and the filled GDS
-$(FINAL_DEF): $(FLOW_DIR)/10_route.odb $(call stamp,flow/final.tcl $(FLOW_COMMON))
+$(FINAL_DEF): $(FLOW_DIR)/11_eco.odb $(call stamp,flow/final.tcl $(FLOW_COMMON))
 	@mkdir -p $(dir $@)
 	@echo "final DEF and netlist"
 	@FLOW_DIR=$(FLOW_DIR) $(PNR_RUN) flow/final.tcl > $(FLOW_DIR)/final.log 2>&1 \
@@ -112,6 +114,9 @@ check-floorplan: $(PLACED_DEF)
 
 check-spares: $(PLACED_DEF)
 	$(PYTHON) scripts/check_spares.py $(PLACED_DEF) $(addprefix --lef ,$(KIT_LEFS))
+
+check-decap: $(FINAL_DEF)
+	$(PYTHON) scripts/check_decap.py $(FINAL_DEF) $(addprefix --lef ,$(KIT_LEFS))
 
 # Early sign-off of the placed design: constraints in every mode and corner
 place-early: $(PLACED_DEF)
@@ -142,7 +147,7 @@ cases:
 	$(PYTHON) model/gen_cases.py
 
 signoff-ci:
-	$(CHECK) signoff-ci signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,mutants --out $(SIGNOFF_OUT)/ci
+	$(CHECK) signoff-ci signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,coverage,mutants --out $(SIGNOFF_OUT)/ci
 
 # Layout through detailed routing, and its checks
 ci-layout: place final
@@ -150,6 +155,8 @@ ci-layout: place final
 	$(CHECK) route $(PYTHON) scripts/check_route.py $(FLOW_DIR)/10_route.log
 	$(CHECK) floorplan $(PYTHON) scripts/check_floorplan.py $(PLACED_DEF) $(addprefix --lef ,$(KIT_LEFS))
 	$(CHECK) spares $(PYTHON) scripts/check_spares.py $(PLACED_DEF) $(addprefix --lef ,$(KIT_LEFS))
+	$(CHECK) spares_routed $(PYTHON) scripts/check_spares.py $(FINAL_DEF) $(addprefix --lef ,$(KIT_LEFS))
+	$(CHECK) decap $(PYTHON) scripts/check_decap.py $(FINAL_DEF) $(addprefix --lef ,$(KIT_LEFS))
 	$(CHECK) early signoff run $(SIGNOFF_CONFIG) --early $(PLACED_DEF) --out $(SIGNOFF_OUT)/early
 
 # Equivalence and simulation of the netlists
@@ -158,6 +165,8 @@ ci-netlists: final
 	$(CHECK) equiv_place $(MAKE) equiv-place
 	$(CHECK) four_state $(MAKE) four-state
 	$(CHECK) scan_shift $(MAKE) scan-shift
+	$(CHECK) mbist_netlist $(MAKE) mbist-netlist
+	$(CHECK) mbist_fault $(MAKE) mbist-netlist-fault
 
 ci:
 	@rm -f build/ci/results.txt
