@@ -33,7 +33,7 @@ proc set_flow_rc {} {
 
 # Read the libraries and a saved stage
 proc load_stage {name} {
-  global flow_dir slow_libs rc_script min_routing_layer max_routing_layer layer_adjustments dont_use_cells
+  global flow_dir slow_libs rc_script min_routing_layer max_routing_layer layer_adjustments layout_dont_use_cells
   foreach lib $slow_libs {
     read_liberty $lib
   }
@@ -44,14 +44,14 @@ proc load_stage {name} {
   foreach {layer adjustment} $layer_adjustments {
     set_global_routing_layer_adjustment $layer $adjustment
   }
-  set_dont_use $dont_use_cells
+  set_dont_use $layout_dont_use_cells
 }
 
 # Read the libraries of both corners and a saved stage
 # The slow corner holds setup, the fast corner hold; repair after the clock
 # tree sees both.
 proc load_stage_corners {name} {
-  global flow_dir slow_libs fast_libs rc_script min_routing_layer max_routing_layer layer_adjustments dont_use_cells
+  global flow_dir slow_libs fast_libs rc_script min_routing_layer max_routing_layer layer_adjustments layout_dont_use_cells
   define_corners slow fast
   foreach lib $slow_libs {
     read_liberty -corner slow $lib
@@ -66,7 +66,7 @@ proc load_stage_corners {name} {
   foreach {layer adjustment} $layer_adjustments {
     set_global_routing_layer_adjustment $layer $adjustment
   }
-  set_dont_use $dont_use_cells
+  set_dont_use $layout_dont_use_cells
 }
 
 # Read the functional constraints for the layout
@@ -85,12 +85,13 @@ proc save_stage {name} {
 }
 
 # Names of the clock tree's buffers and inverters, and of the SRAM clock
-# gates and their wire buffers
+# gates, roots and wire buffers
 proc clock_tree_cells {} {
   set names {}
   foreach inst [[ord::get_db_block] getInsts] {
     set name [$inst getName]
-    if {[string match clkbuf_* $name] || [string match *_clock_gate $name] || [string match *_clock_buffer_* $name]} {
+    if {[string match clkbuf_* $name] || [string match *_clock_gate $name] || [string match *_clock_buffer_* $name]
+        || [string match sram_clock_root_* $name]} {
       lappend names [string map {\\ {}} $name]
     }
   }

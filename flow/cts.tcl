@@ -150,7 +150,31 @@ proc run_wire {branch iterm name steps} {
 # what the wire and the gate add, so that the next round corrects the choice
 # of branch.
 set branches [clock_branches [[$block findBTerm clk] getNet]]
-puts "clock tree: [llength $branches] branches of clk to hang SRAM gates on"
+
+# Add root buffers for the SRAM clock wires on the clock port's net
+# The tree's early branches already drive eight loads each, and wires from
+# its later branches came 0.3 to 0.8 ns too late at the far SRAMs. One root
+# buffer stands below the port for every eight SRAMs.
+set port [$block findBTerm clk]
+set port_box [$port getBBox]
+set port_x [expr {([$port_box xMin] + [$port_box xMax]) / 2}]
+set core_top [[$block getCoreArea] yMax]
+set root_master [[ord::get_db] findMaster $sram_clock_buffer]
+set root_count [expr {int(ceil([dict size $srams] / double($clock_fanout_limit)))}]
+for {set index 0} {$index < $root_count} {incr index} {
+  set root [odb::dbInst_create $block $root_master sram_clock_root_$index]
+  $root setLocation [expr {$port_x + round(($index - ($root_count - 1) / 2.0) * 10.0 * $dbu)}] \
+    [expr {$core_top - round($sram_root_depth * $dbu)}]
+  $root setPlacementStatus PLACED
+  [$root findITerm A] connect [$port getNet]
+  set net [odb::dbNet_create $block sram_clock_root_net_$index]
+  $net setSigType CLOCK
+  [$root findITerm X] connect $net
+  lappend branches $net
+}
+detailed_placement
+estimate_parasitics -placement
+puts "clock tree: [llength $branches] branches of clk to hang SRAM gates on, $root_count of them SRAM roots"
 set aims {}
 set copies {}
 set allowance {}

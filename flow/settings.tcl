@@ -28,6 +28,11 @@ set dont_use_cells {
   sg13g2_ebufn_* sg13g2_einvn_* sg13g2_antennanp sg13g2_fill_* sg13g2_decap_*
 }
 
+# Layout cells
+# Hold repair may use the delay cells, which take a fraction of the buffers
+# for the same delay. Latches stay out.
+set layout_dont_use_cells [concat [lsearch -all -inline -not -exact $dont_use_cells sg13g2_dl*] {sg13g2_dlh* sg13g2_dll*}]
+
 # Floorplan
 # The core is sized for the cells as placed (the netlist, scan flip-flops and
 # spare clusters) and the macros at the target utilization and aspect ratio.
@@ -136,20 +141,22 @@ set spare_sample_step 10.0
 # The kit's fanout limit of 8 binds the leaves of the tree too, and the
 # branches that the SRAM clock wires start from. Each SRAM clock pin gets its
 # own copy of its unit's clock gate, fed by a buffered wire from an early
-# branch, so that it leads the registers at its pins by about
-# 1.0 ns at the slow corner, because the SRAM inputs need 0.85 to 1.08 ns of
-# hold there. The gate and wire delays are first guesses, which each round
-# of the choice measures anew. Hold is repaired to a margin of 0.05 ns,
-# since the estimates follow the extraction rules.
+# branch or from a root buffer on the port's net, so that it leads the
+# registers at its pins by about 1.0 ns at the slow corner, because the SRAM
+# inputs need 0.85 to 1.08 ns of hold there. The gate and wire delays are
+# first guesses, which each round of the choice measures anew. Hold is
+# repaired to a margin of 0.05 ns, since the estimates follow the extraction
+# rules.
 set cts_cluster_size 8
 set clock_fanout_limit 8
 set cts_max_skew 0.15
 set sram_clock_lead 1.0
 set sram_clock_tolerance 0.12
 set sram_clock_buffer sg13g2_buf_16
-set sram_wire_step 400.0
+set sram_wire_step 600.0
+set sram_root_depth 10.0
 set sram_gate_delay 0.3
-set sram_wire_delay 0.0003
+set sram_wire_delay 0.0002
 set hold_margin 0.05
 
 # Routing
