@@ -19,7 +19,8 @@ foreach inst [$block getInsts] {
 puts "clock tree: [dict size $srams] SRAM clock pins taken off the tree"
 
 # Build the trees of clk, pclk and tck
-clock_tree_synthesis -sink_clustering_size $cts_cluster_size -max_skew $cts_max_skew
+clock_tree_synthesis -sink_clustering_size $cts_cluster_size \
+  -max_sink_slew $cts_max_sink_slew -max_skew $cts_max_skew
 set ::clock_tree_built 1
 estimate_parasitics -placement
 
@@ -139,6 +140,112 @@ proc run_wire {branch iterm name steps} {
   $iterm connect $net
   return $buffers
 }
+
+# Split clock leaves across the SRAMs
+# A leaf whose driver and some of its registers stand on opposite sides of an
+# SRAM row cannot reach them straight: one such leaf, 412 um across, was
+# routed 3,129 um round the macros, with 370 ps of slew at its far registers
+# at the typical corner. Where both L-shaped ways from the driver to a
+# register cross a macro, the registers on that side get a copy of the leaf's
+# cell beside them, on the leaf's own input net.
+set macro_boxes {}
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] isBlock]} {
+    set box [$inst getBBox]
+    lappend macro_boxes [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+  }
+}
+
+proc segment_blocked {x0 y0 x1 y1} {
+  global macro_boxes
+  set xa [expr {min($x0, $x1)}]
+  set xb [expr {max($x0, $x1)}]
+  set ya [expr {min($y0, $y1)}]
+  set yb [expr {max($y0, $y1)}]
+  foreach box $macro_boxes {
+    lassign $box left bottom right top
+    if {$xb > $left && $xa < $right && $yb > $bottom && $ya < $top} {
+      return 1
+    }
+  }
+  return 0
+}
+
+proc way_blocked {x0 y0 x1 y1} {
+  expr {([segment_blocked $x0 $y0 $x1 $y0] || [segment_blocked $x1 $y0 $x1 $y1])
+    && ([segment_blocked $x0 $y0 $x0 $y1] || [segment_blocked $x0 $y1 $x1 $y1])}
+}
+
+proc iterm_center {iterm} {
+  set box [$iterm getBBox]
+  list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]
+}
+
+set split_count 0
+set split_registers 0
+foreach net [$block getNets] {
+  if {[$net getSigType] ne "CLOCK"} {
+    continue
+  }
+  set driver {}
+  set loads {}
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} {
+      set driver $iterm
+    } elseif {[$iterm isInputSignal]} {
+      lappend loads $iterm
+    }
+  }
+  if {$driver eq {} || ![string match clkbuf_* [[$driver getInst] getName]]} {
+    continue
+  }
+  set cell [$driver getInst]
+  set input [[$cell findITerm A] getNet]
+  lassign [iterm_center $driver] x0 y0
+  set sides {}
+  foreach load $loads {
+    if {[[[$load getInst] getMaster] isBlock]} {
+      continue
+    }
+    lassign [iterm_center $load] x1 y1
+    if {[way_blocked $x0 $y0 $x1 $y1]} {
+      dict lappend sides [expr {$y1 > $y0 ? "above" : "below"}] $load
+    }
+  }
+  dict for {side moved} $sides {
+    if {[net_loads $input] >= $clock_fanout_limit} {
+      puts "clock tree: [$net getName] has [llength $moved] registers $side an SRAM, but its input net is full"
+      continue
+    }
+    set sum_x 0
+    set sum_y 0
+    foreach load $moved {
+      lassign [iterm_center $load] x y
+      incr sum_x $x
+      incr sum_y $y
+    }
+    set name clkbuf_split_$split_count
+    set copy [odb::dbInst_create $block [$cell getMaster] $name]
+    $copy setLocation [expr {$sum_x / [llength $moved]}] [expr {$sum_y / [llength $moved]}]
+    $copy setPlacementStatus PLACED
+    [$copy findITerm A] connect $input
+    set branch [odb::dbNet_create $block ${name}_net]
+    $branch setSigType CLOCK
+    [$copy findITerm [[$driver getMTerm] getName]] connect $branch
+    foreach load $moved {
+      $load disconnect
+      $load connect $branch
+    }
+    incr split_count
+    incr split_registers [llength $moved]
+  }
+}
+if {$split_count} {
+  global_connect
+  detailed_placement
+  estimate_parasitics -placement
+}
+puts "clock tree: $split_count leaf copies for $split_registers registers across the SRAMs"
 
 # Give each SRAM a copy of its unit's clock gate beside its clock pin, fed
 # from an early branch of the free-running tree

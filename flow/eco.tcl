@@ -41,3 +41,15 @@ report_checks -path_delay max -group_path_count 20 -sort_by_slack -format full_c
 report_checks -path_delay min -group_path_count 20 -sort_by_slack -format full_clock_expanded \
   -fields {slew capacitance fanout} > $flow_dir/eco_hold.rpt
 report_check_types -max_slew -max_capacitance -max_fanout -violators > $flow_dir/eco_electrical.rpt
+
+# Register clock pins with the longest slew at the slow corner; sign-off holds
+# them to 150 ps at the typical corner
+set slews {}
+foreach pin [all_registers -clock_pins] {
+  lappend slews [list [get_property $pin slew_max] [get_full_name $pin]]
+}
+set slews [lsort -real -decreasing -index 0 $slews]
+puts "clock pin slew, slow corner, longest five:"
+foreach entry [lrange $slews 0 4] {
+  puts [format "  %.3f ns %s" {*}$entry]
+}

@@ -147,7 +147,13 @@ set spare_sample_step 10.0
 # first guesses, which each round of the choice measures anew. Hold is
 # repaired to a margin of 0.05 ns, since the estimates follow the extraction
 # rules.
+# Sign-off holds register clock pins to 150 ps of slew at the typical corner,
+# and the tree aims at that at the slow corner too, since the wire sets the
+# slew at a leaf. A limit of 100 um on the span of a leaf's registers split
+# the clock gates' sparse groups and took the tree from 3,700 to 8,256 cells,
+# so the leaves that straddle an SRAM row are split after the tree instead.
 set cts_cluster_size 8
+set cts_max_sink_slew 0.15
 set clock_fanout_limit 8
 set cts_max_skew 0.15
 set sram_clock_lead 1.0
