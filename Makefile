@@ -19,7 +19,7 @@ KIT_LEFS := $(FLOW_HOME)/platforms/ihp-sg13g2/lef/sg13g2_tech.lef \
   $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram/lef/RM_IHPSG13_1P_512x64_c2_bm_bist.lef \
   $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram/lef/RM_IHPSG13_1P_256x32_c2_bm_bist.lef
 
-.PHONY: synth floorplan scan power global spares stitch place cts route eco final gds clock-report place-checks check-floorplan check-spares check-decap place-early place-image FORCE
+.PHONY: synth floorplan scan power global spares stitch place cts route eco final gds clock-report clock-report-routed place-checks check-floorplan check-spares check-decap place-early place-image route-image FORCE
 
 # Content stamps
 # A stamp holds the hash of a file and is rewritten only when the hash
@@ -106,6 +106,10 @@ $(FINAL_GDS): $(FINAL_DEF) $(call stamp,flow/gds.py flow/fill.py)
 clock-report: $(FLOW_DIR)/8_cts.odb scripts/clock_report.tcl
 	CLOCK_DB=$(FLOW_DIR)/8_cts.odb CLOCK_REPORT=$(FLOW_DIR)/clock_report.txt $(PNR_RUN) scripts/clock_report.tcl
 
+# The same on the routed and repaired design, with extracted wires
+clock-report-routed: $(FLOW_DIR)/11_eco.odb scripts/clock_report.tcl
+	CLOCK_DB=$(FLOW_DIR)/11_eco.odb CLOCK_EXTRACT=1 CLOCK_REPORT=$(FLOW_DIR)/clock_report_routed.txt $(PNR_RUN) scripts/clock_report.tcl
+
 # Placement checks
 place-checks: check-floorplan check-spares
 
@@ -127,6 +131,12 @@ place-image: $(FLOW_DIR)/placed.png
 
 $(FLOW_DIR)/placed.png: $(PLACED_DEF) scripts/place_image.tcl
 	QT_QPA_PLATFORM=offscreen PLACED_DEF=$(PLACED_DEF) IMAGE=$@ $(OPENROAD) -exit scripts/place_image.tcl
+
+# Picture of the routed design, with the signal layers and TopMetal2 shown
+route-image: $(FLOW_DIR)/routed.png
+
+$(FLOW_DIR)/routed.png: $(FINAL_DEF) scripts/place_image.tcl
+	QT_QPA_PLATFORM=offscreen PLACED_DEF=$(FINAL_DEF) IMAGE=$@ HIDDEN_LAYERS="Metal1 TopMetal1" $(OPENROAD) -exit scripts/place_image.tcl
 
 include tools/equiv.mk
 include tools/verify.mk
@@ -181,5 +191,6 @@ ci-summary:
 	@echo "$$(awk '$$2 == "pass"' build/ci/results.txt | wc -l) passed, $$(awk '$$2 != "pass"' build/ci/results.txt | wc -l) failed"
 
 # Pictures for the documents, made from the layout by the two scripts below
-figures: $(FLOW_DIR)/placed.png
+figures: $(FLOW_DIR)/placed.png $(FLOW_DIR)/routed.png
 	$(PYTHON) scripts/shrink_image.py $(FLOW_DIR)/placed.png doc/figures/placed.png --width 800
+	$(PYTHON) scripts/shrink_image.py $(FLOW_DIR)/routed.png doc/figures/routed.png --width 800

@@ -19,7 +19,13 @@ read_db $database
 set ::clock_tree_built 1
 read_sdc constraints/func.sdc
 source $rc_script
-if {[info exists ::env(CLOCK_SPEF)]} {
+if {[info exists ::env(CLOCK_EXTRACT)]} {
+  # A routed database: extract its wires as the layout flow does
+  set ::env(FLOW_DIR) [file dirname $database]
+  source flow/common.tcl
+  set_flow_rc
+  extract_parasitics -for_timing -ext_model_file $rcx_rules
+} elseif {[info exists ::env(CLOCK_SPEF)]} {
   foreach corner {slow fast} {
     set spef $::env(CLOCK_SPEF)
     if {[info exists ::env(CLOCK_SPEF_[string toupper $corner])]} {

@@ -1,4 +1,7 @@
-# Rawson-AEC placement picture
+# Rawson-AEC layout picture
+# PLACED_DEF names the DEF, IMAGE the picture; HIDDEN_LAYERS lists the layers
+# left out, by default the metals below TopMetal2, so that cells and macros
+# show under the top straps.
 
 set platform_dir $::env(FLOW_HOME)/platforms/ihp-sg13g2
 set sram_dir $::env(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram
@@ -9,9 +12,12 @@ foreach name {RM_IHPSG13_1P_512x64_c2_bm_bist RM_IHPSG13_1P_256x32_c2_bm_bist} {
 }
 read_def $::env(PLACED_DEF)
 
-# Show cells and macros under the top supply straps
+set hidden {Metal1 Metal2 Metal3 Metal4 Metal5 TopMetal1}
+if {[info exists ::env(HIDDEN_LAYERS)]} {
+  set hidden $::env(HIDDEN_LAYERS)
+}
 set options {}
-foreach layer {Metal1 Metal2 Metal3 Metal4 Metal5 TopMetal1} {
+foreach layer $hidden {
   lappend options -display_option [list Layers/$layer false]
 }
 set resolution [expr {[info exists ::env(RESOLUTION)] ? $::env(RESOLUTION) : 2.0}]
