@@ -19,7 +19,7 @@ KIT_LEFS := $(FLOW_HOME)/platforms/ihp-sg13g2/lef/sg13g2_tech.lef \
   $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram/lef/RM_IHPSG13_1P_512x64_c2_bm_bist.lef \
   $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram/lef/RM_IHPSG13_1P_256x32_c2_bm_bist.lef
 
-.PHONY: synth floorplan scan power global spares stitch place cts route eco final gds clock-report clock-report-routed place-checks check-floorplan check-spares check-decap place-early place-image route-image FORCE
+.PHONY: synth floorplan scan power global spares stitch place cts route eco final gds clock-report clock-report-routed place-checks check-floorplan check-spares check-decap place-early place-image route-image views FORCE
 
 # Content stamps
 # A stamp holds the hash of a file and is rewritten only when the hash
@@ -101,6 +101,30 @@ $(FINAL_GDS): $(FINAL_DEF) $(call stamp,flow/gds.py flow/fill.py)
 	@$(KLAYOUT) -zz -rd in_file=$(FINAL_DIR)/unfilled.gds -rd out_file=$@ -r flow/fill.py > $(FINAL_DIR)/fill.log 2>&1 \
 	  || { tail -20 $(FINAL_DIR)/fill.log; exit 1; }
 	@cat $(FINAL_DIR)/fill.log
+
+# Hand-off views: the abstract, and the timing model and parasitics of each
+# corner from a session of its own, then the constraints of each mode
+VIEWS_DIR := $(FLOW_DIR)/views
+VIEW_CORNERS := slow typical fast
+VIEW_MODES := func shift
+
+VIEW_LIBS := $(foreach corner,$(VIEW_CORNERS),$(VIEWS_DIR)/rawson_aec_$(corner).lib)
+VIEW_SDCS := $(foreach mode,$(VIEW_MODES),$(VIEWS_DIR)/rawson_aec_$(mode).sdc)
+
+views: $(VIEWS_DIR)/rawson_aec.lef $(VIEW_LIBS) $(VIEW_SDCS)
+
+$(VIEW_LIBS): $(VIEWS_DIR)/rawson_aec_%.lib: $(FLOW_DIR)/11_eco.odb $(call stamp,flow/views.tcl $(FLOW_COMMON))
+	@mkdir -p $(dir $@)
+	@echo "views at the $* corner"
+	@FLOW_DIR=$(FLOW_DIR) VIEW_CORNER=$* $(PNR_RUN) flow/views.tcl > $(VIEWS_DIR)/$*.log 2>&1 \
+	  || { tail -20 $(VIEWS_DIR)/$*.log; exit 1; }
+
+$(VIEWS_DIR)/rawson_aec.lef: $(VIEWS_DIR)/rawson_aec_slow.lib
+
+$(VIEW_SDCS): $(VIEWS_DIR)/rawson_aec_%.sdc: $(VIEWS_DIR)/rawson_aec_slow.lib $(call stamp,constraints/%.sdc)
+	@echo "constraints of the $* mode"
+	@FLOW_DIR=$(FLOW_DIR) VIEW_CORNER=slow VIEW_MODE=$* $(PNR_RUN) flow/views.tcl > $(VIEWS_DIR)/$*.log 2>&1 \
+	  || { tail -20 $(VIEWS_DIR)/$*.log; exit 1; }
 
 # Clock report of the tree: insertion delay and skew by group
 clock-report: $(FLOW_DIR)/8_cts.odb scripts/clock_report.tcl
