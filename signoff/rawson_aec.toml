@@ -12,6 +12,14 @@ name = "RM_IHPSG13_1P_512x64_c2_bm_bist"
 [[macro]]
 name = "RM_IHPSG13_1P_256x32_c2_bm_bist"
 
+# memory BIST with stuck cells planted in two SRAM models, kept out of the
+# main bench because its bind reaches inside the design
+[[extra_bench]]
+top = "rawson_aec_tb"
+files = ["tb/rawson_aec_tb.sv", "tb/rawson_aec_stuck_cell.sv"]
+timescale = "1ns/1ps"
+plusargs = ["+test=mbist_fault"]
+
 [[mode]]
 name = "func"
 sdc = ["constraints/func.sdc"]

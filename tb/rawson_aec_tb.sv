@@ -64,6 +64,9 @@ module rawson_aec_tb;
   localparam real RST_MIN_NS  = 80.0;
   localparam real TRST_MIN_NS = 100.0;
 
+  // Fail bits of delay line 3 and of weight SRAM 7 in lane 1
+  localparam logic [23:0] FAULT_BITS = 24'h08_8000;
+
   localparam int APB_WAIT_LIMIT = 32;
   localparam int MAX_ERRORS = 30;
 
@@ -195,6 +198,10 @@ module rawson_aec_tb;
   bit     tap_checks = 1'b1;
   bit     tap_in_idle = 1'b0;
   event   tap_shift_event;
+
+  // Stuck cells in SRAM models, for the fault run
+  bit     plant_faults = 1'b0;
+  int     fault_sites = 0;
 
   // Figures
   longint worst_adapt = 0;
@@ -1263,6 +1270,37 @@ module rawson_aec_tb;
     end
   endtask
 
+  // Test: memory BIST with a stuck cell in two SRAMs
+  // Each cell is stuck at 1, so it fails the first read of zeros in the March
+  // test, and only the fail bits of these two SRAMs may be set.
+  task automatic test_mbist_fault();
+    logic [25:0] bist_status;
+    bit seen_running;
+
+    power_up();
+    wait_ready("start-up clear");
+    if (fault_sites != 2) begin
+      fail($sformatf("%0d stuck cells placed, expected 2", fault_sites));
+    end
+
+    // Run BIST with the faults in place
+    plant_faults = 1'b1;
+    note("BIST requested with stuck cells in delay line 3 and weight SRAM 7 of lane 1");
+    tap_bist_request();
+    tap_wait_bist(bist_status, seen_running);
+    plant_faults = 1'b0;
+    if (!seen_running) begin
+      fail("MBIST_STATUS never showed RUNNING");
+    end
+
+    // Exactly the two faulty SRAMs fail
+    if (bist_status[25:2] !== FAULT_BITS) begin
+      fail($sformatf("BIST fail bits %06h, expected %06h (bits 15 and 19)", bist_status[25:2], FAULT_BITS));
+    end
+    note($sformatf("BIST done, MBIST_STATUS %07h", bist_status));
+    wait_ready("clear after BIST");
+  endtask
+
   // Test: each reset alone in mid-traffic, with an access in the first cycle after it
   task automatic test_reset_alone();
     logic [31:0] value;
@@ -1836,6 +1874,7 @@ module rawson_aec_tb;
       "first_blocks": test_first_blocks();
       "access": test_access();
       "mbist": test_mbist();
+      "mbist_fault": test_mbist_fault();
       "reset_alone": test_reset_alone();
       "reset_sweep": begin
         watchdog_ns = 5.0e7;
