@@ -183,6 +183,7 @@ proc iterm_center {iterm} {
 
 set split_count 0
 set split_registers 0
+set split_removed 0
 foreach net [$block getNets] {
   if {[$net getSigType] ne "CLOCK"} {
     continue
@@ -239,13 +240,20 @@ foreach net [$block getNets] {
     incr split_count
     incr split_registers [llength $moved]
   }
+
+  # Remove a leaf whose registers all moved to copies
+  if {[dict size $sides] && [net_loads $net] == 0} {
+    odb::dbInst_destroy $cell
+    odb::dbNet_destroy $net
+    incr split_removed
+  }
 }
 if {$split_count} {
   global_connect
   detailed_placement
   estimate_parasitics -placement
 }
-puts "clock tree: $split_count leaf copies for $split_registers registers across the SRAMs"
+puts "clock tree: $split_count leaf copies for $split_registers registers across the SRAMs, $split_removed leaves left empty and removed"
 
 # Give each SRAM a copy of its unit's clock gate beside its clock pin, fed
 # from an early branch of the free-running tree
