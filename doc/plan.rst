@@ -522,6 +522,14 @@ sixths of the width. Static drop is linear in current, so 2% of the supply at
 1.25 times burst power is 1.6% (19.2 mV) at burst power, which is the limit.
 The design is one level, so the limit is not shared out.
 
+Every run of free sites in the rows that fits a decap cell holds one
+(``sg13g2_decap_8`` or ``sg13g2_decap_4``), placed before detailed routing,
+and plain fill cells take the rest. The decap check walks every row of the
+routed DEF and fails on a free run that fits ``sg13g2_decap_4`` and holds
+none. Metal fill on Metal2 to TopMetal2 goes into the GDS alone, within the
+kit's global and 800 um window densities; Activ, GatPoly and Metal1 reach
+theirs from the cells and the decap.
+
 ECO
 ---
 
