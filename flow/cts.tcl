@@ -197,7 +197,7 @@ foreach net [$block getNets] {
       lappend loads $iterm
     }
   }
-  if {$driver eq {} || ![string match clkbuf_* [[$driver getInst] getName]]} {
+  if {$driver eq {} || ![string match clkbuf_leaf_* [[$driver getInst] getName]]} {
     continue
   }
   set cell [$driver getInst]
@@ -205,7 +205,7 @@ foreach net [$block getNets] {
   lassign [iterm_center $driver] x0 y0
   set sides {}
   foreach load $loads {
-    if {[[[$load getInst] getMaster] isBlock]} {
+    if {[[[$load getInst] getMaster] isBlock] || [string match clkbuf_* [[$load getInst] getName]]} {
       continue
     }
     lassign [iterm_center $load] x1 y1
