@@ -31,7 +31,7 @@ layers = {
     "Metal2": (10, 22, False, 0.45, [(3.0, 3.0, 0.6), (1.0, 1.0, 0.45)]),
     "Metal3": (30, 22, False, 0.45, [(3.0, 3.0, 0.6), (1.0, 1.0, 0.45)]),
     "Metal4": (50, 22, False, 0.45, [(3.0, 3.0, 0.6), (1.0, 1.0, 0.45)]),
-    "Metal5": (67, 22, True, 0.5, [(3.0, 3.0, 1.5), (1.0, 1.0, 0.6)]),
+    "Metal5": (67, 22, True, 0.45, [(3.0, 3.0, 0.9), (1.0, 1.0, 0.45)]),
     "TopMetal1": (126, 22, True, 4.9, [(10.0, 5.0, 3.0)]),
     "TopMetal2": (134, 22, True, 4.9, [(5.0, 10.0, 3.0)]),
 }
@@ -107,16 +107,18 @@ def fill_layer(name, layer, datatype, over_srams, keep_out, passes):
             blocked = drawn(layer, tile.enlarged(reach, reach))
             if not over_srams:
                 blocked += macros & pya.Region(tile.enlarged(reach, reach))
-            free = (core & pya.Region(tile)) - blocked.sized(edge)
+            ground_all = core & pya.Region(tile)
+            placed = pya.Region()
             for pattern, footprint, pitch_x, pitch_y, half in patterns:
-                if free.is_empty():
+                # A footprint reaches half a space beyond its shape, so
+                # keeping footprints that far less from drawn metal and
+                # earlier fill keeps the shapes the full distance away
+                ground = ground_all - blocked.sized(edge - half) - placed.sized(half)
+                if ground.is_empty():
                     break
-                # free ground grows by half a space, where the footprint may reach
-                ground = free.sized(half) & (core & pya.Region(tile))
                 left = pya.Region()
                 holder.fill_region(ground, pattern.cell_index(), footprint, pya.Vector(pitch_x, 0), pya.Vector(0, pitch_y), None, left, pya.Vector(0, 0), None)
                 placed = pya.Region(holder.begin_shapes_rec_touching(target, tile)) & pya.Region(tile)
-                free = free - placed.sized(2 * half)
     top.shapes(target).insert(holder.begin_shapes_rec(target))
     count = top.shapes(target).size()
     # the holder takes its pattern cells with it
