@@ -212,7 +212,7 @@ ci:
 
 ci-summary:
 	@echo "ci: checks listed in signoff/pending: $$(awk '$$2 == "listed" {print $$1}' build/ci/results.txt | tr '\n' ' ')"
-	@echo "$$(awk '$$2 == "pass"' build/ci/results.txt | wc -l) passed, $$(awk '$$2 != "pass"' build/ci/results.txt | wc -l) failed"
+	@echo "$$(awk '$$2 == "pass"' build/ci/results.txt | wc -l) passed, $$(awk '$$2 == "listed"' build/ci/results.txt | wc -l) listed, $$(awk '$$2 == "fail"' build/ci/results.txt | wc -l) failed"
 
 # Pictures for the documents, made from the layout by the two scripts below
 figures: $(FLOW_DIR)/placed.png $(FLOW_DIR)/routed.png
