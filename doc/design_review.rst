@@ -76,11 +76,14 @@ or run has been done and what it showed.
      - medium
      - SRAM clock pins about 1.0 ns ahead of their registers, hold repair at
        both corners, 3,000 hold cells budgeted.
-     - Timing after the clock tree and at sign-off in both modes. Status:
-       hold is met at +0.058 ns on the routed, extracted layout in both modes
-       at every corner, with about 7,200 hold buffers against the 3,000
-       budgeted. The SRAM clock leads are 0.56 to 1.72 ns at the slow corner
-       against the 1.0 ns aim, so the lead is still open.
+     - Timing after the clock tree and at sign-off in both modes, and the
+       clock report on the routed, extracted design. Status: the whole
+       sign-off run meets hold in both modes at every corner, on every A_*
+       and A_BIST_* pin among them, with 1,910 hold cells (1,371 buffers and
+       539 delay cells) against the 3,000 budgeted. The SRAM clock pins lead
+       their registers by 0.767 to 1.303 ns at the slow corner, 23 of 24
+       within 0.3 ns of the aim. Channel 0's weight SRAM 0, at 1.303 ns, is
+       still open.
    * - R7
      - The last write-backs of an update pass met the first reads of the
        constraint pass on the same SRAM.
@@ -114,8 +117,10 @@ or run has been done and what it showed.
      - Burst power is the filter pass of a block with far-end speech and
        adaptation on, and the workload run prints its window.
      - ``signoff run --only power,ir`` with that window. Status: power in
-       the window is 92.2 mW; the drop was not judged because the whole run
-       was stopped first.
+       the window is 92.5 mW. VSS passes, but VDD drops 20.0 mV (1.668%)
+       against 19.2 mV on the row of cells in front of the pins of lane 1's
+       weight SRAMs 2 and 3, whose rail vias the floorplan removes so that
+       the router can reach the pins. The drop is open.
    * - S1
      - BIST overwrote all 24 SRAMs, a strobe could arrive during the test,
        and normal operation resumed on March patterns as weights, delay
@@ -125,7 +130,10 @@ or run has been done and what it showed.
        (all SRAMs, coefficients, counts, output mute) runs when BIST ends.
      - Bench run ``mbist`` (request during phase A held until phase B ends,
        strobes ignored, all fail bits clear, then the clear, 66 muted outputs
-       and the model's values from a fresh start). Status: passes on RTL.
+       and the model's values from a fresh start), and the memory BIST
+       through the TAP on the synthesized and routed netlists. Status:
+       passes on RTL and on both netlists. The netlist run fails, as it
+       must, on a copy with one BIST data bit of one SRAM tied to 0.
    * - S2
      - A reset of one domain changed the address and data of an APB
        transfer while the other domain was sampling them, so a write could

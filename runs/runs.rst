@@ -140,3 +140,64 @@ more wires than free tracks after it. Area is the placed cell and macro area.
      - 0
      - 5.844
      - Clock tree and routing
+   * - Estimates by the kit's extraction rules and 20-ohm cuts, post-route
+       repair
+     - 2
+     - post-route repair
+     - +0.38 (flow's extraction)
+     - 0
+     - met at sign-off
+     -
+     -
+     -
+     - Routed layout and whole sign-off run
+   * - SRAM clock wires from root buffers on the port's net
+     - 2
+     - post-route repair
+     - +0.31 (flow's extraction)
+     - 0
+     - +0.05, 4,145 hold buffers
+     -
+     -
+     - 5.668
+     - Routed layout and whole sign-off run
+   * - Delay cells freed for hold repair
+     - 2
+     - post-route repair
+     - +0.62 (flow's extraction)
+     - 0
+     - +0.05, 1,990 hold cells
+     -
+     - 0
+     -
+     - Routed layout and whole sign-off run
+   * - Clock nets split across the SRAMs at every level
+     - 2
+     - filled GDS
+     - +0.48 (flow's extraction)
+     - 0
+     - +0.05, 2,410 hold cells
+     - 39 edges, all with free tracks
+     - 0
+     - 5.668
+     - Routed layout and whole sign-off run
+   * - Clock leaves alone split across the SRAMs
+     - 2
+     - filled GDS
+     - +0.36 (flow's extraction)
+     - 0
+     - +0.05, 1,910 hold cells
+     - 29 edges, all with free tracks
+     - 0
+     - 5.668
+     - Routed layout and whole sign-off run
+   * - Whole sign-off run of that layout
+     - 2
+     - slack, electrical, clocks, IR, LVS, routing, DRC
+     - +0.320
+     - 0
+     - +0.041
+     -
+     - NW.b1, 6,436 markers at the SRAMs
+     - 5.668
+     - Routed layout and whole sign-off run
