@@ -206,8 +206,8 @@ Whole sign-off run
 
 ``signoff run signoff/rawson_aec.toml --record`` ran on this layout's final
 DEF, netlist and filled GDS, from commit 9b86cae. It started at 05:54, and
-at 07:48 it was still running the back-end tables of the main DRC deck and
-one of the six extra rule sets. Its checks, as printed by then::
+at 08:05 it was still running one of the six extra DRC rule sets, which had
+taken 104 minutes by then. Its checks, as printed by then::
 
     N/A   frozen       the configuration freezes nothing
     N/A   rebuilt      no [[rebuilt]] view is listed
@@ -235,7 +235,7 @@ one of the six extra rule sets. Its checks, as printed by then::
     PASS  equiv        6 of 6 items passed, 1677 s
     PASS  power        5 of 5 items passed, 1706 s
     OPEN  ir           1 of 2 items passed, 2442 s
-            fail drop/VDD: 1.6681 % (at most 1.6), 20 mV at clkbuf_6_5__f__1497_ (329.74, 596.738) [open: VDD drop
+            fail drop/VDD: 1.6681 % (at most 1.6), 20 mV at clkbuf_6_5__f__1497_ (329.74, 596.738) [open ...
     PASS  rtl          7 of 7 items passed, 2486 s
     PASS  lvs          11 of 11 items passed, 2635 s
     PASS  routing      6 of 6 items passed, 4856 s
@@ -244,8 +244,8 @@ The main deck's well table found 6,436 NW.b1 markers (PWell narrower than
 1.8 um between NWells that the deck takes as different nets). 5,936 lie
 within the SRAMs' outlines, many of them in the kit's own SRAM layout, and
 500 within 3 um of their edges, where the cell rows' NWell stands 0.5 um
-from the macro. The density table and five of the six extra rule sets had
-no marker.
+from the macro. The front-end and back-end tables of the main deck, the
+density table and five of the six extra rule sets had no marker.
 
 The sign-off's comparison of the final netlist with the RTL passes, but says
 that it is not a full proof: 2,014 of 65,595 compare points (registers of
