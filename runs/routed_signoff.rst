@@ -206,8 +206,9 @@ Whole sign-off run
 
 ``signoff run signoff/rawson_aec.toml --record`` ran on this layout's final
 DEF, netlist and filled GDS, from commit 9b86cae. It started at 05:54, and
-at 08:05 it was still running one of the six extra DRC rule sets, which had
-taken 104 minutes by then. Its checks, as printed by then::
+ended at 08:22 in SIGNOFF FAIL: DRC failed on NW.b1, which was listed in
+``signoff/pending`` only after the run had started, and IR was open. It
+wrote ``runs/signoff.csv``. Its checks, as printed before DRC ended::
 
     N/A   frozen       the configuration freezes nothing
     N/A   rebuilt      no [[rebuilt]] view is listed
@@ -257,9 +258,9 @@ to the RTL.
 Not checked
 -----------
 
-The whole run above had not ended when this record was written, so its
-verdict, the last DRC tables and ``runs/signoff.csv`` are not in it. Three
-earlier whole runs on this flow did not end either. The first ran out of
+DRC counts 500 NW.b1 markers along the SRAMs' long edges; the deck's
+markers inside the kit SRAMs are left out, since those are black boxes.
+Three earlier whole runs on this flow did not end. The first ran out of
 memory in its drop analysis while the hand-off views and a mutant run were
 built beside it, and the second was stopped once its clock check failed on
 port skew, which the leaf-only split then mended. The third found the LVS
