@@ -158,7 +158,7 @@ Registers
      - CTRL
      - read and write
      - 0x0
-     - bit 0 ADAPT_EN, bit 1 COEF_EN, bit 4 CLEAR, bit 8 reserved (reads 0)
+     - bit 0 ADAPT_EN, bit 4 CLEAR; bits 1 and 8 reserved (read 0)
    * - 0x008
      - STATUS
      - read, write 1 to clear bits 2 and 3
@@ -200,8 +200,10 @@ Registers
      - 0x0
      - bits 15:0, coefficient a3 of channel c
 
-CTRL.ADAPT_EN enables the weight update and the constraint. CTRL.COEF_EN
-enables the coefficient step. Writing 1 to CTRL.CLEAR requests a clear of the
+CTRL.ADAPT_EN enables both stages of the adaptation: the weight update, the
+constraint and the coefficient step. The base has no control that holds the
+coefficients while the weights adapt, and a write to a reserved bit has no
+effect. Writing 1 to CTRL.CLEAR requests a clear of the
 weights, delay lines and coefficients (see Start-up clear and CTRL.CLEAR in
 the specification). It reads 1 until that clear has ended, and writing 0
 has no effect.

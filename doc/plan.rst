@@ -283,7 +283,7 @@ the 64 samples of the block:
 
 * G2 = sum e(i) * s2(i), P2 = sum s2(i)^2, and likewise G3 and P3
 
-When COEF_EN is set, each coefficient takes one step
+When ADAPT_EN is set, each coefficient takes one step
 
 * q = floor(|G| * 2^13 / (P + COEF_DELTA + 1)), clamped to 32767
 * a = sat16(a + sign(G) * (q >> MU_COEF))

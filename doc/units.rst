@@ -424,10 +424,10 @@ parts into bank 1, then loads zeros at 64 to 127.
    * - ``block_count``
      - 32
      - blocks whose phase B has ended since the last start-up clear
-   * - ``block_adapt_en``, ``block_coef_en``
-     - 1, 1
-     - ADAPT_EN and COEF_EN latched at the start of phase A, used by the
-       sequencer, the lanes and the coefficient update for the whole block
+   * - ``block_adapt_en``
+     - 1
+     - ADAPT_EN latched at the start of phase A, used by the
+       sequencer and the lanes for the whole block
    * - ``clear_en``, ``clear_samples``, ``clear_addr``, ``coef_clear``
      - 1, 1, 9, 1
      - the clear of the lanes and delay lines, of the sample rings (start-up
@@ -493,8 +493,8 @@ Coefficient update
    * - ``step_start``, ``step_channel``, ``step_busy``
      - 1, 2, 1
      - take the coefficient step of one channel
-   * - ``coef_en``, ``mu_coef``, ``coef_delta``
-     - 1, 4, 32
+   * - ``mu_coef``, ``coef_delta``
+     - 4, 32
      - from the registers
    * - ``clear``
      - 1
@@ -515,7 +515,7 @@ Give ``acc_clear`` before the first sample of a channel, and ``step_start``
 ``a3`` show the result. The step first waits for the last pair to be
 accumulated, then divides for a2 and for a3, and writes both in one cycle,
 about 37 cycles after ``step_start``. ``coef_delta`` is sampled at the start
-of each division, ``coef_en`` and ``mu_coef`` in the write cycle.
+of each division, and ``mu_coef`` in the write cycle.
 
 The net ``coef_write`` is high in the cycle where a step writes a
 coefficient, and is the only enable of a step write. In one cycle, ``clear``
@@ -589,9 +589,9 @@ synchronizer.
    * - ``req``, ``req_addr``, ``req_write``, ``req_wdata``, ``ack``, ``ack_rdata``
      - 1, 10, 1, 32, 1, 32
      - the crossing with ``aec_apb``
-   * - ``adapt_en``, ``coef_en``
-     - 1, 1
-     - CTRL.ADAPT_EN and CTRL.COEF_EN
+   * - ``adapt_en``
+     - 1
+     - CTRL.ADAPT_EN
    * - ``clear_request``
      - 1
      - to the sequencer, high from a write of 1 to CTRL.CLEAR until ``clear_done``

@@ -15,7 +15,6 @@ module aec_coef (
   input  logic [1:0]  step_channel,
   output logic        step_busy,
 
-  input  logic        coef_en,
   input  logic [3:0]  mu_coef,
   input  logic [31:0] coef_delta,
   input  logic        clear,
@@ -296,7 +295,7 @@ module aec_coef (
   // Write the stepped coefficients
   // coef_write is the only enable of a step write and is kept as one net, so
   // that a later metal change can gate it.
-  assign coef_write = state == WRITE && coef_en;
+  assign coef_write = state == WRITE;
   assign step_size  = clamped ? '1 : quotient;
 
   always_ff @(posedge clk or negedge rst_n) begin

@@ -11,7 +11,6 @@ module aec_regs (
   output logic        ack,
   output logic [31:0] ack_rdata,
   output logic        adapt_en,
-  output logic        coef_en,
   output logic        clear_request,
   input  logic        clear_done,
   output logic [3:0]  mu_w,
@@ -94,10 +93,8 @@ module aec_regs (
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       adapt_en <= 1'b0;
-      coef_en  <= 1'b0;
     end else if (write && req_addr == ADDR_CTRL) begin
       adapt_en <= req_wdata[0];
-      coef_en  <= req_wdata[1];
     end
   end
 
@@ -185,7 +182,7 @@ module aec_regs (
     end else begin
       case (req_addr)
         ADDR_ID:           read_value = ID_VALUE;
-        ADDR_CTRL:         read_value = {27'd0, clear_request, 2'd0, coef_en, adapt_en};
+        ADDR_CTRL:         read_value = {27'd0, clear_request, 3'd0, adapt_en};
         ADDR_STATUS:       read_value = {27'd0, status_bist, status_late, status_overrun, status_busy, status_ready};
         ADDR_MU:           read_value = {20'd0, mu_coef, 4'd0, mu_w};
         ADDR_DELTA:        read_value = delta;

@@ -15,7 +15,6 @@ module aec_seq #(
   output logic [LANES-1:0]            enable_lane,
 
   input  logic                        adapt_en,
-  input  logic                        coef_en,
   input  logic                        clear_request,
   output logic                        clear_done,
   output logic                        status_ready,
@@ -24,7 +23,6 @@ module aec_seq #(
   output logic                        overrun,
   output logic [31:0]                 block_count,
   output logic                        block_adapt_en,
-  output logic                        block_coef_en,
 
   input  logic                        bist_request,
   output logic                        bist_grant,
@@ -172,7 +170,6 @@ module aec_seq #(
     B_START,
     B_TERMS,
     B_TERM_INVERSE,
-    B_ZERO_ERROR,
     B_STREAMS,
     B_ERROR_FFT,
     B_ENERGY,
@@ -306,7 +303,6 @@ module aec_seq #(
       status_bist <= 1'b0;
       block_count <= '0;
       block_adapt_en <= 1'b0;
-      block_coef_en <= 1'b0;
       transform_running <= 1'b0;
       restart <= 1'b1;
       coef_clear <= 1'b1;
@@ -400,7 +396,6 @@ module aec_seq #(
             block_start <= 1'b1;
             coef_load <= 1'b1;
             block_adapt_en <= adapt_en;
-            block_coef_en <= coef_en;
             window_start <= 1'b1;
             window_term <= 2'd0;
             window_bank <= 1'b0;
@@ -560,7 +555,7 @@ module aec_seq #(
 
         // Filter the squared and cubed terms into bank 0
         B_START: begin
-          if (block_coef_en) begin
+          if (block_adapt_en) begin
             state <= B_TERMS;
             pass <= 1'b0;
             pass_start <= 1'b1;
@@ -570,11 +565,6 @@ module aec_seq #(
             pass_lanes <= channel_lanes;
             route_setup <= 1'b1;
             route_kind <= ROUTE_TERMS;
-            zero_start <= block_adapt_en;
-            zero_bank <= 1'b1;
-            zero_upper <= 1'b0;
-          end else if (block_adapt_en) begin
-            state <= B_ZERO_ERROR;
             zero_start <= 1'b1;
             zero_bank <= 1'b1;
             zero_upper <= 1'b0;
@@ -610,25 +600,13 @@ module aec_seq #(
           end
         end
 
-        B_ZERO_ERROR: begin
-          if (zero_idle) begin
-            state <= B_STREAMS;
-            error_start <= 1'b1;
-          end
-        end
-
         B_STREAMS: begin
-          if (read_idle && error_idle && (!block_coef_en || pair_sent == 7'd64)) begin
-            if (block_adapt_en) begin
-              state <= B_ERROR_FFT;
-              fft_start <= 1'b1;
-              fft_bank <= 1'b1;
-              fft_inverse <= 1'b0;
-              fft_scaled <= 1'b1;
-            end else begin
-              state <= B_STEP;
-              hold <= STEP_SETTLE;
-            end
+          if (read_idle && error_idle && pair_sent == 7'd64) begin
+            state <= B_ERROR_FFT;
+            fft_start <= 1'b1;
+            fft_bank <= 1'b1;
+            fft_inverse <= 1'b0;
+            fft_scaled <= 1'b1;
           end
         end
 
@@ -754,14 +732,10 @@ module aec_seq #(
         // Step the coefficients of the channel
         B_STEP: begin
           if (hold == 6'd0) begin
-            if (block_coef_en) begin
-              state <= B_STEP_WAIT;
-              step_start <= 1'b1;
-              step_channel <= channel;
-              hold <= 6'd3;
-            end else begin
-              state <= B_NEXT;
-            end
+            state <= B_STEP_WAIT;
+            step_start <= 1'b1;
+            step_channel <= channel;
+            hold <= 6'd3;
           end
         end
 
@@ -889,7 +863,7 @@ module aec_seq #(
       if (err_last_taken) begin
         err_requested <= 1'b1;
       end
-      err_req <= error_active && !err_requested && !err_last_taken && (!block_coef_en || err_credit_next != 2'd0);
+      err_req <= error_active && !err_requested && !err_last_taken && err_credit_next != 2'd0;
       if (error_active && err_valid) begin
         error_loaded <= error_loaded + 6'd1;
         if (error_loaded == 6'd63) begin
@@ -1016,7 +990,7 @@ module aec_seq #(
   logic [1:0]       pair_space;
   logic             err_keep;
 
-  assign err_keep = error_active && err_valid && block_coef_en;
+  assign err_keep = error_active && err_valid;
   assign pair_deliver = term_count != 2'd0 && err_count != 2'd0 && pair_space == 2'd0;
 
   always_ff @(posedge clk or negedge rst_n) begin

@@ -125,7 +125,6 @@ module rawson_aec #(
   logic        ack;
   logic [31:0] ack_rdata;
   logic        adapt_en;
-  logic        coef_en;
   logic        clear_request;
   logic        clear_done;
   logic [3:0]  mu_w;
@@ -175,7 +174,6 @@ module rawson_aec #(
     .ack           (ack),
     .ack_rdata     (ack_rdata),
     .adapt_en      (adapt_en),
-    .coef_en       (coef_en),
     .clear_request (clear_request),
     .clear_done    (clear_done),
     .mu_w          (mu_w),
@@ -243,7 +241,6 @@ module rawson_aec #(
 
   // Sequencer
   logic                       block_adapt_en;
-  logic                       block_coef_en;
   logic                       accept;
   logic                       restart;
   logic                       block_start;
@@ -354,7 +351,6 @@ module rawson_aec #(
     .enable_coef         (enable_coef),
     .enable_lane         (enable_lane),
     .adapt_en            (adapt_en),
-    .coef_en             (coef_en),
     .clear_request       (clear_request),
     .clear_done          (clear_done),
     .status_ready        (status_ready),
@@ -363,7 +359,6 @@ module rawson_aec #(
     .overrun             (overrun),
     .block_count         (block_count),
     .block_adapt_en      (block_adapt_en),
-    .block_coef_en       (block_coef_en),
     .bist_request        (bist_request),
     .bist_grant          (bist_grant),
     .bist_end            (bist_end),
@@ -679,7 +674,6 @@ module rawson_aec #(
     .step_start   (step_start),
     .step_channel (step_channel),
     .step_busy    (step_busy),
-    .coef_en      (block_coef_en),
     .mu_coef      (mu_coef),
     .coef_delta   (coef_delta),
     .clear        (coef_clear),
