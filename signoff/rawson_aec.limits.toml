@@ -83,3 +83,11 @@ max = 512000
 [[goal]]
 figure = "macro_area_um2"
 min = 3401000
+
+# outline at 63% utilization and 1.6:1, from the frozen RTL's placed area
+# (2.267 mm2 of cells and 3.401 mm2 of SRAMs over a 3,792 x 2,370 um core,
+# with the 10 um die margin), within 1%
+[[goal]]
+figure = "die_area_um2"
+min = 9030000
+max = 9210000
