@@ -17,6 +17,65 @@ repair_routed_timing -rounds $eco_rounds -setup_margin $eco_setup_margin -hold_m
   -route_args [list -bottom_routing_layer $detail_bottom_layer -top_routing_layer $max_routing_layer \
     -droute_time_limit $route_time_limit]
 unset_dont_touch [get_cells $tree_cells]
+
+# Put decap back into the runs that the repair refilled with plain fill
+# The repair's refill keeps decap out where its Metal1 would meet a wire, so
+# those runs are packed with decap here, widest first, and the router then
+# mends the wires that the decap's Metal1 touches.
+set block [ord::get_db_block]
+set db [ord::get_db]
+set fill_runs {}
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] getName] in $fill_cells} {
+    set box [$inst getBBox]
+    dict lappend fill_runs [$box yMin] [list [$box xMin] [$box xMax] $inst]
+  }
+}
+set packing [lsort -integer -decreasing -index 1 [lmap name [concat $decap_cells $fill_cells] {
+  list [$db findMaster $name] [[$db findMaster $name] getWidth]
+}]]
+set decap_width [tcl::mathfunc::min {*}[lmap name $decap_cells { [$db findMaster $name] getWidth }]]
+set opened 0
+set packed 0
+dict for {y cells} $fill_runs {
+  set run {}
+  set run_end -1
+  foreach cell [concat [lsort -integer -index 0 $cells] {{-1 -1 {}}}] {
+    lassign $cell x0 x1 inst
+    if {$x0 != $run_end && [llength $run]} {
+      set run_start [lindex $run 0 0]
+      if {$run_end - $run_start >= $decap_width} {
+        set orient [[lindex $run 0 2] getOrient]
+        foreach piece $run {
+          odb::dbInst_destroy [lindex $piece 2]
+        }
+        set x $run_start
+        foreach entry $packing {
+          lassign $entry master width
+          while {$x + $width <= $run_end} {
+            set decap [odb::dbInst_create $block $master FILLER_DECAP_$packed]
+            $decap setOrient $orient
+            $decap setLocation $x $y
+            $decap setPlacementStatus PLACED
+            incr x $width
+            incr packed
+          }
+        }
+        incr opened
+      }
+      set run {}
+    }
+    lappend run $cell
+    set run_end $x1
+  }
+}
+puts "eco: $opened runs of plain fill packed again with decap, $packed cells"
+if {$opened} {
+  global_connect
+  detailed_route -bottom_routing_layer $detail_bottom_layer -top_routing_layer $max_routing_layer \
+    -output_drc $flow_dir/eco_drc.rpt -droute_time_limit $route_time_limit
+  finish_route
+}
 check_placement -verbose
 check_wiring
 check_antennas

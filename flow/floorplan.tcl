@@ -47,7 +47,7 @@ set placed_area [expr {$cell_area + $scan_growth + $spare_area}]
 puts [format "cells %.0f um2, scan flip-flops %+.0f um2, spares %.0f um2, macros %.0f um2" \
   $cell_area $scan_growth $spare_area $macro_area]
 
-# Size the core in whole rows and sites
+# Report the utilization that the fixed core gives
 foreach lib [$db getLibs] {
   if {[set found [$lib findSite $site]] ne "NULL"} {
     set site_master $found
@@ -55,13 +55,11 @@ foreach lib [$db getLibs] {
 }
 set row_height [expr {double([$site_master getHeight]) / $dbu}]
 set site_width [expr {double([$site_master getWidth]) / $dbu}]
-set core_area [expr {($placed_area + $macro_area) / $utilization}]
-set core_rows [expr {int(round(sqrt($core_area / $aspect_ratio) / $row_height))}]
 set core_height [expr {$core_rows * $row_height}]
-set core_sites [expr {int(round($core_height * $aspect_ratio / $site_width))}]
 set core_width [expr {$core_sites * $site_width}]
-puts [format "core %.2f x %.2f um (%d rows), %.3f mm2 for %.3f mm2 placed" \
-  $core_width $core_height $core_rows [expr {$core_width * $core_height / 1e6}] [expr {($placed_area + $macro_area) / 1e6}]]
+puts [format "core %.2f x %.2f um (%d rows), %.3f mm2 for %.3f mm2 placed, utilization %.1f%% (target %.0f%%), aspect ratio %.3f" \
+  $core_width $core_height $core_rows [expr {$core_width * $core_height / 1e6}] [expr {($placed_area + $macro_area) / 1e6}] \
+  [expr {100 * ($placed_area + $macro_area) / ($core_width * $core_height)}] [expr {100 * $utilization}] [expr {$core_width / $core_height}]]
 
 set margin_x [expr {ceil($core_margin / $site_width) * $site_width}]
 set margin_y [expr {ceil($core_margin / $row_height) * $row_height}]
@@ -127,6 +125,92 @@ foreach row [$block getRows] {
     set free_from [expr {max($free_from, $x1)}]
   }
 }
+
+# Turn every row's VSS rail to the macro edges beside it
+# Rows alternate from R0 at the core's south edge. Each macro row of the wide
+# SRAMs spans an odd number of rows, so the rows beside it lose the one
+# against the macros' back edge, and the alternation starts afresh above it.
+set core [$block getCoreArea]
+set row_step [$site_master getHeight]
+set wide_width 0
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] isBlock]} {
+    set wide_width [expr {max($wide_width, [[$inst getMaster] getWidth])}]
+  }
+}
+set breaks {}
+set edge_rows {}
+foreach inst [$block getInsts] {
+  if {![[$inst getMaster] isBlock]} {
+    continue
+  }
+  set box [$inst getBBox]
+  set first [expr {([$box yMin] - $halo_y - [$core yMin]) / $row_step}]
+  set last [expr {([$box yMax] + $halo_y - [$core yMin] - 1) / $row_step}]
+  lappend edge_rows [list [expr {$first - 1}] MX [$box xMin] [$box xMax]] [list [expr {$last + 1}] R0 [$box xMin] [$box xMax]]
+  if {[[$inst getMaster] getWidth] == $wide_width && ($last - $first) % 2 == 0} {
+    lappend breaks [expr {[$inst getOrient] eq "MX" ? $first : $last}]
+  }
+}
+set breaks [lsort -integer -unique $breaks]
+set removed_rows 0
+foreach row [$block getRows] {
+  set box [$row getBBox]
+  set index [expr {([$box yMin] - [$core yMin]) / $row_step}]
+  if {$index in $breaks} {
+    odb::dbRow_destroy $row
+    incr removed_rows
+    continue
+  }
+  set below [llength [lsearch -all -integer -exact [lmap item $breaks { expr {$item < $index ? 1 : 0} }] 1]]
+  set orient [expr {($index - $below) % 2 == 0 ? "R0" : "MX"}]
+  if {[$row getOrient] ne $orient} {
+    set name [$row getName]
+    set row_site [$row getSite]
+    set sites [$row getSiteCount]
+    set spacing [$row getSpacing]
+    odb::dbRow_destroy $row
+    odb::dbRow_create $block $name $row_site [$box xMin] [$box yMin] $orient HORIZONTAL $sites $spacing
+  }
+}
+puts "rows: breaks at rows [join $breaks {, }], $removed_rows row pieces removed"
+
+# Check the rows along the long edges
+set wrong 0
+foreach row [$block getRows] {
+  set box [$row getBBox]
+  set index [expr {([$box yMin] - [$core yMin]) / $row_step}]
+  foreach edge $edge_rows {
+    lassign $edge edge_index want x0 x1
+    if {$edge_index == $index && [$box xMin] < $x1 && $x0 < [$box xMax] && [$row getOrient] ne $want} {
+      incr wrong
+    }
+  }
+}
+if {$wrong} {
+  error "$wrong row pieces turn their NWell to a macro's long edge"
+}
+
+# Keep switching cells out of the row in front of each macro's pins
+# That row's rail toward the macro loses its vias in front of the pins, so it
+# is fed only where the pins leave room. Decap, fill and spares may stand
+# there.
+set pin_rows 0
+foreach inst [$block getInsts] {
+  if {![[$inst getMaster] isBlock]} {
+    continue
+  }
+  set box [$inst getBBox]
+  if {[$inst getOrient] eq "R0"} {
+    set row_top [expr {[$core yMin] + ([$box yMin] - $halo_y - [$core yMin]) / $row_step * $row_step}]
+    set blockage [odb::dbBlockage_create $block [$box xMin] [expr {$row_top - $row_step}] [$box xMax] $row_top]
+  } else {
+    set row_low [expr {[$core yMin] + (([$box yMax] + $halo_y - [$core yMin] - 1) / $row_step + 1) * $row_step}]
+    set blockage [odb::dbBlockage_create $block [$box xMin] $row_low [$box xMax] [expr {$row_low + $row_step}]]
+  }
+  incr pin_rows
+}
+puts "pin rows: $pin_rows placement blockages in front of the macro pins"
 
 # Keep the global placer out of the strips beside the macros' back edges
 # The strips hold the spare clusters that reach into the macros. Logic that

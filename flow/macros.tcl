@@ -37,6 +37,8 @@ puts "macros: 16 weight SRAMs in $lanes lanes, 6 delay lines, 2 sample rings"
 # Lay out the rows of the core from the south
 # Each band is a row of MX macros with pins facing north, a logic channel and
 # a row of R0 macros with pins facing south. The bands stand back to back.
+# Channels take an even number of rows, and an odd row left over goes to the
+# strip at the north core edge.
 set core [$block getCoreArea]
 set core_x0 [expr {double([$core xMin]) / $dbu}]
 set core_y0 [expr {double([$core yMin]) / $dbu}]
@@ -47,8 +49,8 @@ set macro_width [expr {double([$wide_master getWidth]) / $dbu}]
 set macro_height [expr {double([$wide_master getHeight]) / $dbu}]
 set macro_rows [expr {int(ceil(($macro_height + 2 * $macro_row_gap) / $row_height))}]
 set channel_rows [expr {$core_rows - 6 * $macro_rows - 4 * $strip_rows}]
-set side_channel_rows [expr {$channel_rows / 3}]
-set middle_channel_rows [expr {$channel_rows - 2 * $side_channel_rows}]
+set side_channel_rows [expr {2 * ($channel_rows / 6)}]
+set middle_channel_rows [expr {($channel_rows - 2 * $side_channel_rows) / 2 * 2}]
 set row $strip_rows
 set band_rows {}
 foreach band {south middle north} channel [list $side_channel_rows $middle_channel_rows $side_channel_rows] {

@@ -91,6 +91,65 @@ foreach inst [$block getInsts] {
 }
 puts "power: $removed rail vias removed in front of SRAM pins"
 
+# Clear the SRAM straps' ends of rail via stacks
+# The Metal5 straps of the SRAM grid reach out to the nearest TopMetal1 strap.
+# Where a row ends under that strap, its stack up to TopMetal1 lands beside
+# the Metal5 strap and breaks the cut and spacing rules of TopVia1 and Metal5.
+# Those stacks are removed, and the rail is fed at the next strap.
+proc via_layers {box} {
+  set via [$box getTechVia]
+  if {$via eq "NULL"} {
+    set via [$box getBlockVia]
+  }
+  list [[$via getBottomLayer] getName] [[$via getTopLayer] getName]
+}
+set strap_ends {}
+foreach net_name {VDD VSS} {
+  foreach swire [[$block findNet $net_name] getSWires] {
+    foreach box [$swire getWires] {
+      if {![$box isVia] && [[$box getTechLayer] getName] eq "Metal5" && [$box getDX] > 10 * $dbu} {
+        lappend strap_ends $box
+      }
+    }
+  }
+}
+set reach [expr {round(1.0 * $dbu)}]
+set stacks 0
+foreach net_name {VDD VSS} {
+  set swires [[$block findNet $net_name] getSWires]
+  set footprints {}
+  foreach swire $swires {
+    foreach box [$swire getWires] {
+      if {![$box isVia] || [via_layers $box] ne {Metal5 TopMetal1} || [$box getDX] > 2 * $dbu} {
+        continue
+      }
+      foreach strap $strap_ends {
+        if {[$box xMin] < [$strap xMax] + $reach && [$strap xMin] - $reach < [$box xMax] &&
+            [$box yMin] < [$strap yMax] + $reach && [$strap yMin] - $reach < [$box yMax]} {
+          lappend footprints [list [$box xMin] [expr {[$box yMin] - $reach}] [$box xMax] [expr {[$box yMax] + $reach}]]
+          break
+        }
+      }
+    }
+  }
+  foreach swire $swires {
+    foreach box [$swire getWires] {
+      if {!([$box isVia] || [[$box getTechLayer] getName] in {Metal2 Metal3 Metal4 Metal5})} {
+        continue
+      }
+      foreach footprint $footprints {
+        lassign $footprint x0 y0 x1 y1
+        if {[$box xMin] >= $x0 && [$box xMax] <= $x1 && [$box yMin] >= $y0 && [$box yMax] <= $y1} {
+          odb::dbSBox_destroy $box
+          break
+        }
+      }
+    }
+  }
+  incr stacks [llength $footprints]
+}
+puts "power: $stacks rail via stacks removed beside the ends of SRAM straps"
+
 # Check that every supply pin reaches the grid
 check_power_grid -net VDD -floorplanning -dont_require_terminals
 check_power_grid -net VSS -floorplanning -dont_require_terminals

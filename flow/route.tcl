@@ -60,7 +60,17 @@ save_stage 9_groute
 
 # Fill the rows before the detailed route, decap in every gap that fits one
 # and plain fill cells in the rest
-# Decap cells placed after routing can break the Metal1 spacing rules.
+# Decap cells placed after routing can break the Metal1 spacing rules. The
+# blockages of the rows in front of the macro pins, which kept the switching
+# cells out, are lifted first, so that those rows take decap too.
+set lifted 0
+foreach blockage [$block getBlockages] {
+  if {![$blockage isSoft]} {
+    odb::dbBlockage_destroy $blockage
+    incr lifted
+  }
+}
+puts "route: $lifted blockages in front of the macro pins lifted for decap"
 filler_placement -prefix FILL_ [concat $decap_cells $fill_cells]
 global_connect
 check_placement -verbose

@@ -34,21 +34,30 @@ set dont_use_cells {
 set layout_dont_use_cells [concat [lsearch -all -inline -not -exact $dont_use_cells sg13g2_dl*] {sg13g2_dlh* sg13g2_dll*}]
 
 # Floorplan
-# The core is sized for the cells as placed (the netlist, scan flip-flops and
-# spare clusters) and the macros at the target utilization and aspect ratio.
+# The outline is fixed at RTL freeze: 7,900 sites by 627 rows (3,792.00 by
+# 2,370.06 um) hold the frozen netlist's placed cells and the SRAMs at 63%
+# and 1.6:1. The stage still reports the utilization that the netlist gives.
+set core_sites 7900
+set core_rows 627
+set core_margin 10.0
 set utilization 0.63
 set aspect_ratio 1.6
-set core_margin 10.0
 set spare_cluster_estimate 880
 
 # Macro rows
 # Each macro row spans whole cell rows with a gap of under 2 um at both long
 # edges. Back-to-back rows, and the outer rows and the core edge, are apart by
 # a strip of two cell rows. Macros of a pair stand a few sites apart.
+# The SRAMs' NWell reaches their outline, and the kit wants 1.8 um of PWell
+# between it and a row's NWell. Every row beside a long edge therefore turns
+# its VSS rail to the macro, which needs an even number of rows in every strip
+# and channel, and a break in the stack of rows beside each macro row, whose
+# 51 rows are odd. At the short edges the rows stop 2.4 um short, since a
+# cell's NWell reaches 0.24 um past its outline.
 set macro_row_gap 0.5
 set strip_rows 2
 set pair_gap 2.88
-set macro_halo_x 1.44
+set macro_halo_x 2.4
 set macro_halo_y 0.5
 set row_min_width 10.0
 

@@ -209,4 +209,50 @@ for {set y [expr {[$core yMin] + $step / 2}]} {$y < [$core yMax]} {incr y $step}
 global_connect
 puts "spares: $clusters clusters, $edge_clusters along macro edges and $fill_clusters elsewhere"
 
+# Open the blockages of the rows in front of the macro pins where spares stand
+# Spares do not switch, so they may stand in those rows, but the detailed
+# placer refuses fixed cells under a blockage.
+set spare_boxes {}
+foreach inst [$block getInsts] {
+  if {[string match spare_* [$inst getName]]} {
+    set box [$inst getBBox]
+    dict lappend spare_boxes [$box yMin] [list [$box xMin] [$box xMax]]
+  }
+}
+set split 0
+foreach blockage [$block getBlockages] {
+  if {[$blockage isSoft]} {
+    continue
+  }
+  set box [$blockage getBBox]
+  if {![dict exists $spare_boxes [$box yMin]]} {
+    continue
+  }
+  set free_from [$box xMin]
+  set pieces {}
+  foreach spare [lsort -integer -index 0 [dict get $spare_boxes [$box yMin]]] {
+    lassign $spare x0 x1
+    if {$x1 <= [$box xMin] || $x0 >= [$box xMax]} {
+      continue
+    }
+    lappend pieces [list $free_from $x0]
+    set free_from [expr {max($free_from, $x1)}]
+  }
+  if {![llength $pieces]} {
+    continue
+  }
+  lappend pieces [list $free_from [$box xMax]]
+  set y0 [$box yMin]
+  set y1 [$box yMax]
+  odb::dbBlockage_destroy $blockage
+  foreach piece $pieces {
+    lassign $piece x0 x1
+    if {$x1 > $x0} {
+      odb::dbBlockage_create $block $x0 $y0 $x1 $y1
+    }
+  }
+  incr split
+}
+puts "spares: $split blockages in front of macro pins opened for spares"
+
 save_stage 5_spares

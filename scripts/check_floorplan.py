@@ -89,6 +89,11 @@ def main():
     print("settings", flush=True)
     checks.hold(float(settings["utilization"]) == 0.63, f"utilization target {settings['utilization']} is 0.63")
     checks.hold(float(settings["aspect_ratio"]) == 1.6, f"aspect ratio target {settings['aspect_ratio']} is 1.6")
+    outline = [goal for goal in limits.get("goal", []) if goal["figure"] == "die_area_um2"]
+    bounds = ", ".join(f"{goal['min']:,} to {goal['max']:,} um2" for goal in outline) or "no goal"
+    die_area = (layout.die[2] - layout.die[0]) * (layout.die[3] - layout.die[1])
+    checks.hold(len(outline) == 1 and outline[0]["min"] <= die_area <= outline[0]["max"],
+                f"die area {die_area:,.0f} um2 within the outline's {bounds}")
     top = limits.get("routing", {}).get("top_layer", "Metal5")
     signal_layers = (settings["min_routing_layer"], settings["max_routing_layer"])
     checks.hold(LAYERS.index(signal_layers[0]) >= 0 and LAYERS.index(signal_layers[1]) <= LAYERS.index(top),
@@ -159,6 +164,16 @@ def main():
                 far.append(f"{name} {edge}")
     checks.hold(not far, f"cell rows stand within {options.halo:g} um of both long edges of every macro "
                          f"({len(far)} edges do not{': ' + far[0] if far else ''})")
+    wrong_side = []
+    for name, (x0, y0, x1, y1) in boxes.items():
+        for edge, want in (("south", "FS"), ("north", "N")):
+            for a, row_y, b, orient in layout.rows:
+                beside = abs(row_y + row_height - y0) <= options.halo if edge == "south" else abs(row_y - y1) <= options.halo
+                if beside and a < x1 and x0 < b and orient != want:
+                    wrong_side.append(f"{name} {edge}")
+                    break
+    checks.hold(not wrong_side, f"every row along a macro's long edge turns its VSS rail to the macro "
+                                f"({len(wrong_side)} edges do not{': ' + wrong_side[0] if wrong_side else ''})")
     intruders = 0
     for name, component in layout.components.items():
         master = masters[component.master]

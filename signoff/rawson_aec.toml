@@ -114,8 +114,8 @@ output_ns = [0.0, 10.0]
 # feed points of the rails, five a rail on TopMetal2 at the north and south
 # core edges, as the power grid stage places them
 [power]
-sources.VDD = [["TopMetal2", 635.04, 2327.90], ["TopMetal2", 1884.96, 2327.90], ["TopMetal2", 3134.88, 2327.90], ["TopMetal2", 1260.00, 18.34], ["TopMetal2", 2509.92, 18.34]]
-sources.VSS = [["TopMetal2", 1260.00, 2347.90], ["TopMetal2", 2509.92, 2347.90], ["TopMetal2", 635.04, 38.34], ["TopMetal2", 1884.96, 38.34], ["TopMetal2", 3134.88, 38.34]]
+sources.VDD = [["TopMetal2", 642.08, 2354.29], ["TopMetal2", 1906.08, 2354.29], ["TopMetal2", 3170.08, 2354.29], ["TopMetal2", 1274.08, 18.34], ["TopMetal2", 2538.08, 18.34]]
+sources.VSS = [["TopMetal2", 1274.08, 2374.29], ["TopMetal2", 2538.08, 2374.29], ["TopMetal2", 642.08, 38.34], ["TopMetal2", 1906.08, 38.34], ["TopMetal2", 3170.08, 38.34]]
 
 # Clock-domain crossings
 
