@@ -19,7 +19,6 @@ ADDR_COEF_DELTA = 0x014
 ADDR_COEF = 0x020
 
 CTRL_ADAPT_EN = 0x01
-CTRL_COEF_EN = 0x02
 CTRL_CLEAR = 0x10
 
 RESET_MU = 0x0804
@@ -353,7 +352,7 @@ class AecModel:
         address &= 0xFFC
         data &= 0xFFFFFFFF
         if address == ADDR_CTRL:
-            self.ctrl = data & (CTRL_ADAPT_EN | CTRL_COEF_EN)
+            self.ctrl = data & CTRL_ADAPT_EN
             if data & CTRL_CLEAR:
                 self.clear()
         elif address == ADDR_MU:
@@ -368,6 +367,22 @@ class AecModel:
                 self.a3[channel] = signed16(data)
             else:
                 self.a2[channel] = signed16(data)
+
+    def read_register(self, address):
+        address &= 0xFFC
+        if address == ADDR_CTRL:
+            return self.ctrl
+        if address == ADDR_MU:
+            return self.mu
+        if address == ADDR_DELTA:
+            return self.delta
+        if address == ADDR_COEF_DELTA:
+            return self.coef_delta
+        if ADDR_COEF <= address < ADDR_COEF + 8 * CHANNELS:
+            channel = (address - ADDR_COEF) >> 3
+            value = self.a3[channel] if address & 4 else self.a2[channel]
+            return value & 0xFFFFFFFF
+        return 0
 
     def coefficient_word(self):
         word = 0
@@ -408,27 +423,26 @@ class AecModel:
         return y, e
 
     def adapt_channel(self, block, channel, errors, z, terms):
+        if not self.ctrl & CTRL_ADAPT_EN:
+            return
         w_re = self.w_re[channel]
         w_im = self.w_im[channel]
 
         # Correlate the error with the filtered terms
-        if self.ctrl & CTRL_COEF_EN:
-            s2, s3 = filtered_terms(w_re, w_im, terms[1], terms[2])
-            g2, p2, g3, p3 = coefficient_correlation(errors, s2, s3)
+        s2, s3 = filtered_terms(w_re, w_im, terms[1], terms[2])
+        g2, p2, g3, p3 = coefficient_correlation(errors, s2, s3)
 
         # Update and constrain the weights
-        if self.ctrl & CTRL_ADAPT_EN:
-            e_re, e_im = error_spectrum(errors)
-            w_re, w_im = weight_update(w_re, w_im, z[0], z[1], e_re, e_im, self.mu_w, self.delta)
-            part = block % PARTITIONS
-            w_re[part], w_im[part] = constrain(w_re[part], w_im[part])
-            self.w_re[channel] = w_re
-            self.w_im[channel] = w_im
+        e_re, e_im = error_spectrum(errors)
+        w_re, w_im = weight_update(w_re, w_im, z[0], z[1], e_re, e_im, self.mu_w, self.delta)
+        part = block % PARTITIONS
+        w_re[part], w_im[part] = constrain(w_re[part], w_im[part])
+        self.w_re[channel] = w_re
+        self.w_im[channel] = w_im
 
         # Step the coefficients
-        if self.ctrl & CTRL_COEF_EN:
-            self.a2[channel] = coefficient_step(self.a2[channel], g2, p2, self.coef_delta, self.mu_coef)
-            self.a3[channel] = coefficient_step(self.a3[channel], g3, p3, self.coef_delta, self.mu_coef)
+        self.a2[channel] = coefficient_step(self.a2[channel], g2, p2, self.coef_delta, self.mu_coef)
+        self.a3[channel] = coefficient_step(self.a3[channel], g3, p3, self.coef_delta, self.mu_coef)
 
 
 def run(reference, mic, registers=(), events=(), progress=None):

@@ -137,7 +137,7 @@ def case_workload():
     x, mic = workload_signals(6 * model.BLOCK + model.LATENCY)
     registers = [(model.ADDR_MU, 0x0401), (model.ADDR_DELTA, 0x00020000),
                  (model.ADDR_COEF_DELTA, 0x00080000),
-                 (model.ADDR_CTRL, model.CTRL_ADAPT_EN | model.CTRL_COEF_EN)]
+                 (model.ADDR_CTRL, model.CTRL_ADAPT_EN)]
     return x, mic, registers, []
 
 
@@ -159,7 +159,7 @@ def case_clear():
     # half of the coefficient divisor decides the steps of this case.
     registers = [(address, 0x0C000000 if address == model.ADDR_COEF_DELTA else data)
                  for address, data in registers]
-    events = [(2, model.ADDR_CTRL, model.CTRL_ADAPT_EN | model.CTRL_COEF_EN | model.CTRL_CLEAR)]
+    events = [(2, model.ADDR_CTRL, model.CTRL_ADAPT_EN | model.CTRL_CLEAR)]
     return x, mic, registers, events
 
 

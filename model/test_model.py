@@ -71,7 +71,7 @@ def test_convergence(capsys):
     rng = np.random.RandomState(99)
     x = gen_cases.far_end(rng, blocks * model.BLOCK + model.LATENCY, 24000, 256, 1024, 25)
     mic, _ = gen_cases.microphones(rng, x)
-    registers = [(model.ADDR_MU, 0x0700), (model.ADDR_CTRL, model.CTRL_ADAPT_EN | model.CTRL_COEF_EN)]
+    registers = [(model.ADDR_MU, 0x0700), (model.ADDR_CTRL, model.CTRL_ADAPT_EN)]
 
     # Print the enhancement every 25 blocks
     curve = []
@@ -113,13 +113,19 @@ def test_coefficients_on_true_path(capsys):
             state.w_im[channel, part] = np.round(spectrum.imag[:model.BINS])
             state.w_im[channel, part, 0] = np.round(spectrum.real[model.BINS])
     state.write_register(model.ADDR_MU, 0x0500)
-    state.write_register(model.ADDR_CTRL, model.CTRL_COEF_EN)
+    state.write_register(model.ADDR_CTRL, model.CTRL_ADAPT_EN)
+    true_re = state.w_re.copy()
+    true_im = state.w_im.copy()
 
-    # Step only the coefficients
+    # Step the coefficients with the weights put back on the true paths after every block
+    # ADAPT_EN also adapts the weights, and they take up part of the cube term, so
+    # this test of the coefficient step alone restores them.
     history = np.concatenate([np.zeros(model.BLOCK, dtype=np.int64), x])
     for block in range(blocks):
         start = block * model.BLOCK
         state.process_block(block, history[start:start + model.POINTS], mic[:, start:start + model.BLOCK])
+        state.w_re[:] = true_re
+        state.w_im[:] = true_im
         if block % 25 == 24:
             with capsys.disabled():
                 print("\n  block %3d  a2 %s  a3 %s" % (block, state.a2, state.a3), end="")
@@ -128,6 +134,41 @@ def test_coefficients_on_true_path(capsys):
     for a2, a3 in zip(state.a2, state.a3):
         assert abs(a2 - TRUE_A2) < 0.5 * TRUE_A2
         assert abs(a3 - TRUE_A3) < 0.6 * TRUE_A3
+
+
+def test_reserved_ctrl_bit(capsys):
+    rng = np.random.RandomState(5)
+    x = gen_cases.far_end(rng, 4 * model.BLOCK, 24000)
+    mic, _ = gen_cases.microphones(rng, x)
+    history = np.concatenate([np.zeros(model.BLOCK, dtype=np.int64), x])
+    state = model.AecModel()
+
+    # Bit 1 reads 0, alone and beside ADAPT_EN
+    state.write_register(model.ADDR_CTRL, 0x2)
+    assert state.read_register(model.ADDR_CTRL) == 0
+    state.write_register(model.ADDR_CTRL, 0x3)
+    assert state.read_register(model.ADDR_CTRL) == model.CTRL_ADAPT_EN
+
+    # ADAPT_EN moves both coefficients once the weights have adapted
+    start = None
+    for block in range(4):
+        if block == 1:
+            start = (list(state.a2), list(state.a3))
+        if block == 3:
+            state.write_register(model.ADDR_CTRL, 0x2)
+            held = (list(state.a2), list(state.a3), state.w_re.copy())
+        state.process_block(block, history[block * model.BLOCK:block * model.BLOCK + model.POINTS],
+                            mic[:, block * model.BLOCK:(block + 1) * model.BLOCK])
+    moved = (list(state.a2), list(state.a3))
+    with capsys.disabled():
+        print("\n  a2 %s  a3 %s from %s and %s before block 1, then held by bit 1 alone"
+              % (held[0], held[1], start[0], start[1]))
+    assert all(a != b for a, b in zip(held[0], start[0]))
+    assert all(a != b for a, b in zip(held[1], start[1]))
+
+    # Bit 1 alone holds the coefficients and the weights
+    assert moved == (held[0], held[1])
+    assert (state.w_re == held[2]).all()
 
 
 def test_cases_current(tmp_path, capsys):
