@@ -295,9 +295,9 @@ module four_state_tb;
     end
     $display("%t: registers read", $realtime);
 
-    // Turn on both adaptations
-    apb_transfer(1'b1, ADDR_CTRL, 32'h3, data, error);
-    apb_expect(ADDR_CTRL, 32'h3);
+    // Turn on adaptation
+    apb_transfer(1'b1, ADDR_CTRL, 32'h1, data, error);
+    apb_expect(ADDR_CTRL, 32'h1);
 
     // Read IDCODE through the TAP
     tap_read_idcode(data);

@@ -39,7 +39,7 @@ module mbist_netlist_tb;
   localparam int    BLOCK          = 64;
   localparam int    LATENCY        = 66;
   localparam int    OUT_DELAY      = 8;
-  localparam int    INTERVAL       = 650;
+  localparam int    INTERVAL       = 1000;
   localparam int    INTERVAL_BLOCK = 4000;
   localparam int    EARLY_SAMPLES  = 8;
   localparam int    IGNORED        = 3;

@@ -952,7 +952,7 @@ module rawson_aec_tb;
   // Value that a register reads after a write
   function automatic logic [31:0] read_back(input int i, input logic [31:0] data);
     case (i)
-      0: return data & 32'h0000_0003;
+      0: return data & 32'h0000_0001;
       1: return data & 32'h0000_0F0F;
       2, 3: return data;
       default: return {{16{data[15]}}, data[15:0]};
@@ -1061,6 +1061,16 @@ module rawson_aec_tb;
     tap_in_idle = 1'b0;
   endtask
 
+  // Read A2_0, A3_0 ... A3_3
+  logic [31:0] coefficients_held [8];
+  logic [31:0] coefficients_now [8];
+
+  task automatic read_coefficients(output logic [31:0] values [8]);
+    for (int i = 0; i < 8; i++) begin
+      apb_read_word(ADDR_COEF + 12'(4 * i), values[i]);
+    end
+  endtask
+
   // Test: registers and TAP, with IDCODE after trst_n in every phase of tck
   task automatic test_access();
     logic [31:0] value;
@@ -1086,7 +1096,7 @@ module rawson_aec_tb;
     // Fields, reserved bits and sign extension
     note("register fields");
     apb_write_word(ADDR_CTRL, ~CTRL_CLEAR);
-    apb_check(ADDR_CTRL, 32'h3, "CTRL with every bit but CLEAR written, bit 8 reserved");
+    apb_check(ADDR_CTRL, 32'h1, "CTRL with every bit but CLEAR written, bits 1 and 8 reserved");
     apb_write_word(ADDR_MU, 32'hFFFF_FFFF);
     apb_check(ADDR_MU, 32'h0000_0F0F, "MU with every bit written");
     apb_write_word(ADDR_DELTA, 32'hA5C3_5A3C);
@@ -1166,6 +1176,46 @@ module rawson_aec_tb;
       trst_then_idcode(phases[i], $sformatf("trst_n released %0.1f ns after a rising tck edge", phases[i]));
     end
     note($sformatf("IDCODE read after trst_n in %0d phases of tck", $size(phases)));
+
+    // Reserved CTRL bit 1 over blocks of the static case
+    // Three blocks adapt with bit 1 set beside ADAPT_EN, so that the weights are
+    // nonzero and every coefficient has stepped. Bit 1 alone then must hold them.
+    note("CTRL bit 1 beside ADAPT_EN and alone, over five blocks");
+    pulse_resets(1);
+    wait_ready("start-up clear before the blocks");
+    write_case_registers();
+    apb_write_word(ADDR_CTRL, 32'h2);
+    apb_check(ADDR_CTRL, 32'h0, "CTRL with bit 1 alone written");
+    apb_write_word(ADDR_CTRL, 32'h3);
+    apb_check(ADDR_CTRL, 32'h1, "CTRL with ADAPT_EN and bit 1 written");
+    stream_wrap = 1'b1;
+    start_stream(stimulus.size());
+    follow_blocks(0, 2, 1'b0);
+    read_coefficients(coefficients_held);
+    foreach (registers[i]) begin
+      if (registers[i][43:32] >= ADDR_COEF && coefficients_held[(registers[i][43:32] - ADDR_COEF) / 4] == {{16{registers[i][15]}}, registers[i][15:0]}) begin
+        fail($sformatf("coefficient at %03h still %08h after three blocks with ADAPT_EN", registers[i][43:32],
+                       {{16{registers[i][15]}}, registers[i][15:0]}));
+      end
+    end
+
+    // Bit 1 alone, with shorter blocks since nothing adapts
+    apb_write_word(ADDR_CTRL, 32'h2);
+    apb_check(ADDR_CTRL, 32'h0, "CTRL with bit 1 alone written after block 2");
+    interval = 300;
+    for (int b = 3; b <= 4; b++) begin
+      wait (blocks_ended > b);
+      finish_block(b, 1'b0, 1'b0);
+      read_coefficients(coefficients_now);
+      for (int i = 0; i < 8; i++) begin
+        if (coefficients_now[i] !== coefficients_held[i]) begin
+          fail($sformatf("block %0d with CTRL bit 1 alone: %03h reads %08h, expected %08h held", b, ADDR_COEF + 12'(4 * i),
+                         coefficients_now[i], coefficients_held[i]));
+        end
+      end
+    end
+    stream_on = 1'b0;
+    note("coefficients stepped with ADAPT_EN and bit 1, and held with bit 1 alone");
   endtask
 
   // Test: memory BIST through the TAP, with the start-up clear after it
@@ -1243,7 +1293,7 @@ module rawson_aec_tb;
         apb_check(ADDR_MU, registers[i][31:0] & 32'h0F0F, "MU kept by BIST");
       end
       if (registers[i][43:32] == ADDR_CTRL) begin
-        apb_check(ADDR_CTRL, registers[i][31:0] & 32'h3, "CTRL kept by BIST");
+        apb_check(ADDR_CTRL, registers[i][31:0] & 32'h1, "CTRL kept by BIST");
       end
     end
 
@@ -1652,16 +1702,16 @@ module rawson_aec_tb;
     next_strobe = 64'h7FFF_FFFF_FFFF_FFFF;
     stream_manual = 1'b1;
     apb_write_word(ADDR_CTRL, clear_data);
-    apb_check(ADDR_CTRL, (clear_data & 32'h3) | CTRL_CLEAR, "CTRL.CLEAR pending in phase A");
+    apb_check(ADDR_CTRL, (clear_data & 32'h1) | CTRL_CLEAR, "CTRL.CLEAR pending in phase A");
     note($sformatf("CTRL.CLEAR written %0d cycles after the last in_strobe of block %0d", cycle - block_end_cycle[clear_block], clear_block));
 
     // Again in phase B, which must not start a second clear
     wait_cycles(20000 - (cycle - block_end_cycle[clear_block]));
     apb_write_word(ADDR_CTRL, clear_data);
-    apb_check(ADDR_CTRL, (clear_data & 32'h3) | CTRL_CLEAR, "CTRL.CLEAR pending in phase B");
+    apb_check(ADDR_CTRL, (clear_data & 32'h1) | CTRL_CLEAR, "CTRL.CLEAR pending in phase B");
     finish_block(clear_block, 1'b0, 1'b0);
     check_coefficients_zero("coefficients after the held clear");
-    apb_check(ADDR_CTRL, clear_data & 32'h3, "CTRL after the held clear");
+    apb_check(ADDR_CTRL, clear_data & 32'h1, "CTRL after the held clear");
 
     // Clears that land from before to after a strobe, one clk cycle apart
     trials = 0;
@@ -1859,7 +1909,7 @@ module rawson_aec_tb;
 
     // Shorten the blocks to about 1.12 times the core's phase B, keeping 8,000 cycles for phase A
     // At 8,000 cycles a strobe the workload alone would take minutes to simulate.
-    interval = case_name == "static" ? 650 : 1000;
+    interval = 1000;
     interval_after_block = 4000;
     void'($value$plusargs("interval=%d", interval));
     void'($value$plusargs("interval_a=%d", interval_after_block));

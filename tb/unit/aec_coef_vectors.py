@@ -5,7 +5,7 @@
 # Writes trials of one correlation and one coefficient step each, with the
 # results of the reference model. Each line is a key and decimal integers:
 #
-#   T n channel coef_en mu_coef coef_delta a2 a3 meet value
+#   T n channel mu_coef coef_delta a2 a3 meet value
 #                     a trial: the channel, the register values and the
 #                     coefficients before the step; meet names what meets the
 #                     step write in its cycle (0 nothing, 1 an APB write of a2,
@@ -39,12 +39,11 @@ def main():
     for n in range(args.trials):
         # Draw the registers and the start values
         channel = rng.randint(0, 3)
-        coef_en = 0 if n % 9 == 4 else 1
         mu_coef = rng.choice([0, 8, 15, rng.randint(0, 15)])
         coef_delta = rng.choice([0, 0x100000, rng.randint(0, 0xFFFFFFFF), rng.randint(0, 1 << 24)])
         a2 = rng.choice([0, 32767, -32768, rng.randint(-32768, 32767)])
         a3 = rng.choice([0, 32767, -32768, rng.randint(-32768, 32767)])
-        meet = rng.choice([0, 0, 0, 1, 2, 3]) if coef_en else 0
+        meet = rng.choice([0, 0, 0, 1, 2, 3])
         value = rng.randint(-32768, 32767)
 
         # Draw the streams at a scale of the trial
@@ -67,12 +66,10 @@ def main():
         s2 = [model.sat16(s[1]) for s in samples]
         s3 = [model.sat16(s[2]) for s in samples]
         g2, p2, g3, p3 = model.coefficient_correlation(errors, s2, s3)
-        new_a2, new_a3 = a2, a3
-        if coef_en:
-            new_a2 = model.coefficient_step(a2, g2, p2, coef_delta, mu_coef)
-            new_a3 = model.coefficient_step(a3, g3, p3, coef_delta, mu_coef)
-            if min((abs(g2) << 13) // (p2 + coef_delta + 1), 32768) == 32768:
-                clamped += 1
+        new_a2 = model.coefficient_step(a2, g2, p2, coef_delta, mu_coef)
+        new_a3 = model.coefficient_step(a3, g3, p3, coef_delta, mu_coef)
+        if min((abs(g2) << 13) // (p2 + coef_delta + 1), 32768) == 32768:
+            clamped += 1
         moved += (new_a2 != a2) + (new_a3 != a3)
         if meet == 1:
             new_a2 = value
@@ -82,7 +79,7 @@ def main():
             new_a2 = 0
             new_a3 = 0
 
-        lines.append(f"T {n} {channel} {coef_en} {mu_coef} {coef_delta} {a2} {a3} {meet} {value}")
+        lines.append(f"T {n} {channel} {mu_coef} {coef_delta} {a2} {a3} {meet} {value}")
         for i, (e, re, im) in enumerate(samples):
             lines.append(f"S {n} {i} {e} {re} {im}")
         lines.append(f"K {n} {g2} {p2} {g3} {p3} {new_a2} {new_a3}")

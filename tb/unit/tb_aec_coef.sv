@@ -17,7 +17,6 @@ module tb_aec_coef;
   logic        step_start = 1'b0;
   logic [1:0]  step_channel = '0;
   logic        step_busy;
-  logic        coef_en = 1'b0;
   logic [3:0]  mu_coef = '0;
   logic [31:0] coef_delta = '0;
   logic        clear = 1'b0;
@@ -28,7 +27,6 @@ module tb_aec_coef;
   logic [63:0] a3;
 
   int          trial_channel [TRIALS];
-  int          trial_coef_en [TRIALS];
   int          trial_mu [TRIALS];
   longint      trial_delta [TRIALS];
   int          trial_a2 [TRIALS];
@@ -60,7 +58,7 @@ module tb_aec_coef;
     .term_valid (term_valid), .term_re (term_re), .term_im (term_im),
     .err_valid (err_valid), .err_value (err_value),
     .step_start (step_start), .step_channel (step_channel), .step_busy (step_busy),
-    .coef_en (coef_en), .mu_coef (mu_coef), .coef_delta (coef_delta), .clear (clear),
+    .mu_coef (mu_coef), .coef_delta (coef_delta), .clear (clear),
     .wr_en (wr_en), .wr_index (wr_index), .wr_data (wr_data),
     .a2 (a2), .a3 (a3)
   );
@@ -98,16 +96,15 @@ module tb_aec_coef;
     while ($fscanf(file, "%s", key) == 1) begin
       case (key)
         "T": begin
-          void'($fscanf(file, "%d %d %d %d %d %d %d %d %d", n, values[0], values[1], values[2], wide[0], values[3],
-                        values[4], values[5], values[6]));
+          void'($fscanf(file, "%d %d %d %d %d %d %d %d", n, values[0], values[1], wide[0], values[2],
+                        values[3], values[4], values[5]));
           trial_channel[n] = values[0];
-          trial_coef_en[n] = values[1];
-          trial_mu[n] = values[2];
+          trial_mu[n] = values[1];
           trial_delta[n] = wide[0];
-          trial_a2[n] = values[3];
-          trial_a3[n] = values[4];
-          trial_meet[n] = values[5];
-          trial_value[n] = values[6];
+          trial_a2[n] = values[2];
+          trial_a3[n] = values[3];
+          trial_meet[n] = values[4];
+          trial_value[n] = values[5];
           trials = n + 1;
         end
         "S": begin
@@ -216,7 +213,6 @@ module tb_aec_coef;
     repeat ($urandom_range(0, 3)) tick();
 
     // Start the step and meet its write where the trial asks
-    coef_en = 1'(trial_coef_en[n]);
     mu_coef = 4'(trial_mu[n]);
     coef_delta = 32'(trial_delta[n]);
     step_start = 1'b1;
@@ -240,7 +236,7 @@ module tb_aec_coef;
     for (int j = 0; j < 4; j++) begin
       compare($sformatf("trial %0d correlation %0d", n, j), longint'(dut.correlation[j]), expect_correlation[n][j]);
     end
-    compare($sformatf("trial %0d step writes", n), longint'(writes - writes_before), longint'(trial_coef_en[n]));
+    compare($sformatf("trial %0d step writes", n), longint'(writes - writes_before), 1);
     if (trial_meet[n] == 3) begin
       for (int j = 0; j < 8; j++) begin
         registers[j] = 0;

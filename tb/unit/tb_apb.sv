@@ -25,7 +25,6 @@ module tb_apb;
   logic        ack;
   logic [31:0] ack_rdata;
   logic        adapt_en;
-  logic        coef_en;
   logic        clear_request;
   logic        clear_done = 1'b0;
   logic [3:0]  mu_w;
@@ -73,7 +72,7 @@ module tb_apb;
     .clk (clk), .rst_n (rst_n), .apb_rst_n (presetn),
     .req (req), .req_addr (req_addr), .req_write (req_write), .req_wdata (req_wdata),
     .ack (ack), .ack_rdata (ack_rdata),
-    .adapt_en (adapt_en), .coef_en (coef_en),
+    .adapt_en (adapt_en),
     .clear_request (clear_request), .clear_done (clear_done),
     .mu_w (mu_w), .mu_coef (mu_coef), .delta (delta), .coef_delta (coef_delta),
     .coef_wr_en (coef_wr_en), .coef_wr_index (coef_wr_index), .coef_wr_data (coef_wr_data),
@@ -179,8 +178,13 @@ module tb_apb;
 
     $display("apb: writes");
     write_reg(12'h004, 32'hffff_ffef);
-    expect_reg(12'h004, 32'h0000_0003, "CTRL after writing all ones but CLEAR");
-    check(adapt_en && coef_en, "ADAPT_EN and COEF_EN reach the units");
+    expect_reg(12'h004, 32'h0000_0001, "CTRL after writing all ones but CLEAR, bits 1 and 8 reserved");
+    check(adapt_en, "ADAPT_EN reaches the units");
+    write_reg(12'h004, 32'h0000_0002);
+    expect_reg(12'h004, 32'h0000_0000, "CTRL after writing bit 1 alone");
+    check(!adapt_en, "bit 1 alone leaves ADAPT_EN clear");
+    write_reg(12'h004, 32'h0000_0003);
+    expect_reg(12'h004, 32'h0000_0001, "CTRL after writing ADAPT_EN and bit 1");
     write_reg(12'h00c, 32'hffff_fff5);
     expect_reg(12'h00c, 32'h0000_0f05, "MU after writing all ones");
     check(mu_w == 4'd5 && mu_coef == 4'd15, "MU fields reach the units");
@@ -235,15 +239,15 @@ module tb_apb;
 
     $display("apb: CTRL.CLEAR");
     write_reg(12'h004, 32'h0000_0013);
-    expect_reg(12'h004, 32'h0000_0013, "CTRL while the clear is pending");
+    expect_reg(12'h004, 32'h0000_0011, "CTRL while the clear is pending");
     write_reg(12'h004, 32'h0000_0013);
     write_reg(12'h004, 32'h0000_0003);
-    expect_reg(12'h004, 32'h0000_0013, "CTRL after a write of 0 to CLEAR");
+    expect_reg(12'h004, 32'h0000_0011, "CTRL after a write of 0 to CLEAR");
     @(posedge clk);
     #1 clear_done = 1'b1;
     @(posedge clk);
     #1 clear_done = 1'b0;
-    expect_reg(12'h004, 32'h0000_0003, "CTRL after the clear");
+    expect_reg(12'h004, 32'h0000_0001, "CTRL after the clear");
     check(clear_starts == 1, $sformatf("one clear request for three writes (%0d)", clear_starts));
     write_reg(12'h004, 32'h0000_0013);
     fork
@@ -255,7 +259,7 @@ module tb_apb;
         #1 clear_done = 1'b0;
       end
     join
-    expect_reg(12'h004, 32'h0000_0003, "CTRL after a CLEAR write that met the end of the clear");
+    expect_reg(12'h004, 32'h0000_0001, "CTRL after a CLEAR write that met the end of the clear");
     check(clear_starts == 2, $sformatf("no clear queued by that write (%0d)", clear_starts));
 
     $display("apb: read of a moving count");
