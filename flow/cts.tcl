@@ -308,7 +308,7 @@ dict for {inst gated} $srams {
   if {!$count} {
     error "no clocked registers found at the pins of [$inst getName]"
   }
-  dict set aims $inst [expr {$sum / $count - $sram_clock_lead}]
+  dict set aims $inst [expr {$sum / $count - $sram_clock_lead + $sram_clock_route_growth}]
   set gate {}
   foreach iterm [$gated getITerms] {
     if {[$iterm isOutputSignal]} {

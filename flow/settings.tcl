@@ -153,7 +153,10 @@ set spare_sample_step 10.0
 # branch or from a root buffer on the port's net, so that it leads the
 # registers at its pins by about 1.0 ns at the slow corner, because the SRAM
 # inputs need 0.85 to 1.08 ns of hold there. The gate and wire delays are
-# first guesses, which each round of the choice measures anew. Hold is
+# first guesses, which each round of the choice measures anew. The tree aims
+# 0.15 ns short of the lead, since the registers' clocks arrive that much
+# later on average once the wires are routed and extracted (a mean lead of
+# 1.154 ns for an aim of 1.0 on the first layout at the fixed outline). Hold is
 # repaired to a margin of 0.05 ns, since the estimates follow the extraction
 # rules.
 # Sign-off holds register clock pins to 150 ps of slew at the typical corner,
@@ -166,6 +169,7 @@ set cts_max_sink_slew 0.15
 set clock_fanout_limit 8
 set cts_max_skew 0.15
 set sram_clock_lead 1.0
+set sram_clock_route_growth 0.15
 set sram_clock_tolerance 0.12
 set sram_clock_buffer sg13g2_buf_16
 set sram_wire_step 600.0
