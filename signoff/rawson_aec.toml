@@ -1,10 +1,14 @@
 include = "signoff/rawson_aec.limits.toml"
 design = "design.json"
 
+# layout flow's folder; -D flow=DIR judges a copy
+[vars]
+flow = "build/flow"
+
 [files]
-synth = "build/flow/synth/rawson_aec.v"
-def = "build/flow/final/rawson_aec.def"
-gds = "build/flow/final/rawson_aec.gds"
+synth = "$flow/synth/rawson_aec.v"
+def = "$flow/final/rawson_aec.def"
+gds = "$flow/final/rawson_aec.gds"
 
 [[macro]]
 name = "RM_IHPSG13_1P_512x64_c2_bm_bist"
