@@ -51,7 +51,7 @@ $(NETLIST): $(call stamp,$(RTL) tools/synth.tcl flow/settings.tcl constraints/fu
 
 # Layout stages
 # Each stage reads the database of the one before and saves its own.
-FLOW_COMMON := flow/common.tcl flow/settings.tcl constraints/func.sdc
+FLOW_COMMON := flow/common.tcl flow/settings.tcl tools/layout_hooks.tcl constraints/func.sdc
 
 define stage
 $(FLOW_DIR)/$(1).odb: $(call stamp,$(2) $(FLOW_COMMON))

@@ -1,6 +1,7 @@
 # Rawson-AEC flow helpers
 
 source flow/settings.tcl
+source tools/layout_hooks.tcl
 set flow_dir $::env(FLOW_DIR)
 set_thread_count $threads
 

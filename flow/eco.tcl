@@ -12,9 +12,8 @@ set_dont_touch [get_cells $tree_cells]
 # Each round extracts with the kit's rules, repairs, routes the changed nets
 # again and is kept only if it gains. The setup margin covers the sign-off's
 # slow corner, which reads 12% more wire capacitance than the rules' nominal.
-repair_routed_timing -rounds $eco_rounds -setup_margin $eco_setup_margin -hold_margin $eco_hold_margin \
-  -extract_args [list -ext_model_file $rcx_rules] \
-  -route_args [list -bottom_routing_layer $detail_bottom_layer -top_routing_layer $max_routing_layer \
+repair_routed $eco_rounds $eco_setup_margin $eco_hold_margin $rcx_rules \
+  [list -bottom_routing_layer $detail_bottom_layer -top_routing_layer $max_routing_layer \
     -droute_time_limit $route_time_limit]
 unset_dont_touch [get_cells $tree_cells]
 
@@ -74,10 +73,10 @@ if {$opened} {
   global_connect
   detailed_route -bottom_routing_layer $detail_bottom_layer -top_routing_layer $max_routing_layer \
     -output_drc $flow_dir/eco_drc.rpt -droute_time_limit $route_time_limit
-  finish_route
+  mend_route
 }
 check_placement -verbose
-check_wiring
+check_routed_wiring
 check_antennas
 
 # Save before the reports' extraction

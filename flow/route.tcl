@@ -80,8 +80,8 @@ detailed_route -bottom_routing_layer $detail_bottom_layer -top_routing_layer $ma
   -output_drc $flow_dir/route_drc.rpt -droute_time_limit $route_time_limit
 
 # Mend the markers that the route left
-finish_route
-check_wiring
+mend_route
+check_routed_wiring
 
 # Reports on the routed design
 estimate_parasitics -global_routing
