@@ -19,7 +19,7 @@ KIT_LEFS := $(FLOW_HOME)/platforms/ihp-sg13g2/lef/sg13g2_tech.lef \
   $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram/lef/RM_IHPSG13_1P_512x64_c2_bm_bist.lef \
   $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram/lef/RM_IHPSG13_1P_256x32_c2_bm_bist.lef
 
-.PHONY: synth floorplan scan power global spares stitch place cts route eco final gds clock-report clock-report-routed place-checks check-floorplan check-spares check-decap place-early place-image route-image views FORCE
+.PHONY: synth floorplan scan power global spares stitch place cts route eco final gds clock-report clock-report-routed place-checks check-floorplan check-spares check-decap place-early place-image route-image views xor xor-test FORCE
 
 # Content stamps
 # A stamp holds the hash of a file and is rewritten only when the hash
@@ -125,6 +125,21 @@ $(VIEW_SDCS): $(VIEWS_DIR)/rawson_aec_%.sdc: $(VIEWS_DIR)/rawson_aec_slow.lib $(
 	@echo "constraints of the $* mode"
 	@FLOW_DIR=$(FLOW_DIR) VIEW_CORNER=slow VIEW_MODE=$* $(PNR_RUN) flow/views.tcl > $(VIEWS_DIR)/$*.log 2>&1 \
 	  || { tail -20 $(VIEWS_DIR)/$*.log; exit 1; }
+
+# XOR of the layers below Metal1 between the base and the ECO GDS
+BASE_GDS ?= $(FINAL_GDS)
+XOR_DIR := build/xor
+
+xor:
+	@test -n "$(ECO_GDS)" || { echo "xor: name the ECO's GDS with ECO_GDS=FILE"; exit 2; }
+	$(PYTHON) scripts/xor_base_layers.py $(BASE_GDS) $(ECO_GDS)
+
+# The same against a copy of the base with one cell moved by a site, which
+# must end in a difference (exit 1) on the layers of that cell
+xor-test:
+	@mkdir -p $(XOR_DIR)
+	$(PYTHON) scripts/gds_move_cell.py $(BASE_GDS) $(XOR_DIR)/moved_cell.gds
+	$(PYTHON) scripts/xor_base_layers.py $(BASE_GDS) $(XOR_DIR)/moved_cell.gds; test $$? -eq 1
 
 # Clock report of the tree: insertion delay and skew by group
 clock-report: $(FLOW_DIR)/8_cts.odb scripts/clock_report.tcl

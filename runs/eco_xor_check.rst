@@ -1,0 +1,94 @@
+XOR of the layers below Metal1
+==============================
+
+The ECO must leave every layer below Metal1, contacts included, as the base
+GDS has it. ``scripts/xor_base_layers.py`` reads two filled GDS files with
+KLayout, flattens every such layer and XORs it in tiles of 400 um on four
+threads. It always compares the device and well layers that the rule names
+(Activ, GatPoly, Cont, NWell, PWell, nSD, pSD, ThickGateOx, SalBlock), and
+every other layer that either file holds and the kit's layer table does not
+put at Metal1 or above. The Metal1 to TopMetal2 stack is taken from the
+kit's stream map and the layer names from its layer properties, and MIM,
+Vmim, Passiv and dfpad count as upper layers. A layer that the kit's table
+does not know, a missing file or a crash ends the run with exit 2, a
+difference with exit 1.
+
+Both runs used the filled GDS that ``build/flow/final`` held at the time, of a
+layout with a die of 3,812.16 by 2,392.74 um, which a later layout replaces.
+Besides the nine named layers, the file holds DigiBnd, SRAM, TEXT (instance
+names only, no shapes) and the die boundary below Metal1, which are compared
+as well.
+
+Clean self-compare
+------------------
+
+::
+
+    make xor BASE_GDS=build/flow/final/rawson_aec.gds ECO_GDS=build/flow/final/rawson_aec.gds
+
+    layer                        base shapes  eco shapes  xor
+    Activ.drawing (1/0)           13,312,625  13,312,625  clean
+    GatPoly.drawing (5/0)         10,642,295  10,642,295  clean
+    Cont.drawing (6/0)            29,080,034  29,080,034  clean
+    nSD.drawing (7/0)                      0           0  clean
+    pSD.drawing (14/0)             2,709,631   2,709,631  clean
+    DigiBnd.drawing (16/0)           911,386     911,386  clean
+    SRAM.drawing (25/0)              842,688     842,688  clean
+    SalBlock.drawing (28/0)                0           0  clean
+    NWell.drawing (31/0)           2,097,050   2,097,050  clean
+    ThickGateOx.drawing (44/0)             0           0  clean
+    PWell.drawing (46/0)                   0           0  clean
+    TEXT.drawing (63/0)                    0           0  clean
+    prBoundary.boundary (189/4)      430,951     430,951  clean
+    xor: 13 layers, 0 differ, 240.9 s
+    PASS
+
+Reading both files took 10 s and counting the flat shapes 4 s. The XOR of
+about 60 million flat shapes in each file took the rest, 14.4 CPU minutes in 4.0 minutes.
+A self-compare is the slowest case, since every shape is matched. The first
+self-compare, on the GDS of the layout before, took 3 min 59 s with at most
+1.6 GB of memory.
+
+Damaged copy
+------------
+
+``make xor-test`` writes a copy of the base with one standard cell moved east
+by one site (``scripts/gds_move_cell.py``) and passes only when the XOR
+ends in a difference. The cell moved was the NAND2 of the spare cluster
+nearest the lower left corner, at (32.16, 18.90) um.
+
+::
+
+    move: sg13g2_nand2_1 at (32.16, 18.90) um moved to (32.64, 18.90) um
+    Activ.drawing (1/0)           13,312,625  13,312,625  5 polygons, 1.930 um2 within (32.16, 15.72) to (34.26, 19.05)
+    GatPoly.drawing (5/0)         10,642,295  10,642,295  4 polygons, 1.298 um2 within (32.49, 15.54) to (34.20, 18.49)
+    Cont.drawing (6/0)            29,080,034  29,080,034  31 polygons, 0.544 um2 within (32.32, 15.79) to (34.19, 18.98)
+    pSD.drawing (14/0)             2,709,631   2,709,631  2 polygons, 0.748 um2 within (32.23, 15.30) to (32.57, 19.08)
+    xor: 13 layers, 4 differ, 248.9 s
+    FAIL: Activ.drawing, GatPoly.drawing, Cont.drawing, pSD.drawing
+
+NWell stays clean because the well of that row runs unbroken from 26.64 to
+40.56 um under the moved cell, so its union does not change.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Command
+     - Wall time
+     - Layers differing
+     - Exit
+   * - self-compare
+     - ``make xor`` with the same GDS as base and ECO
+     - 4 min 1 s
+     - none
+     - 0
+   * - damaged copy
+     - ``make xor-test``
+     - 4 min 21 s, copy included
+     - Activ, GatPoly, Cont, pSD
+     - 1, so the target passes
+
+A missing ECO file and a missing kit layer table each ended in exit 2 with
+``cannot read``. The XOR of the real ECO GDS against the base has not been
+run here; it waits for the ECO layout.
