@@ -102,29 +102,36 @@ $(FINAL_GDS): $(FINAL_DEF) $(call stamp,flow/gds.py flow/fill.py)
 	  || { tail -20 $(FINAL_DIR)/fill.log; exit 1; }
 	@cat $(FINAL_DIR)/fill.log
 
-# Hand-off views: the abstract, and the timing model and parasitics of each
-# corner from a session of its own, then the constraints of each mode
+# Hand-off views: the timing model and parasitics of each corner from a
+# session of its own, the abstract and the netlists with the slow corner, and
+# the constraints of each mode at each corner with the port budgets as numbers
 VIEWS_DIR := $(FLOW_DIR)/views
 VIEW_CORNERS := slow typical fast
 VIEW_MODES := func shift
 
 VIEW_LIBS := $(foreach corner,$(VIEW_CORNERS),$(VIEWS_DIR)/rawson_aec_$(corner).lib)
-VIEW_SDCS := $(foreach mode,$(VIEW_MODES),$(VIEWS_DIR)/rawson_aec_$(mode).sdc)
+VIEW_SPEFS := $(foreach corner,$(VIEW_CORNERS),$(VIEWS_DIR)/rawson_aec_$(corner).spef)
+VIEW_SLOW := $(VIEWS_DIR)/rawson_aec.lef $(VIEWS_DIR)/rawson_aec.v $(VIEWS_DIR)/rawson_aec_pg.v
+VIEW_SDCS := $(foreach mode,$(VIEW_MODES),$(foreach corner,$(VIEW_CORNERS),$(VIEWS_DIR)/rawson_aec_$(mode)_$(corner).sdc))
 
-views: $(VIEWS_DIR)/rawson_aec.lef $(VIEW_LIBS) $(VIEW_SDCS)
+views: $(VIEW_LIBS) $(VIEW_SPEFS) $(VIEW_SLOW) $(VIEW_SDCS)
 
-$(VIEW_LIBS): $(VIEWS_DIR)/rawson_aec_%.lib: $(FLOW_DIR)/11_eco.odb $(call stamp,flow/views.tcl $(FLOW_COMMON))
+$(VIEWS_DIR)/rawson_aec_%.lib $(VIEWS_DIR)/rawson_aec_%.spef: $(FLOW_DIR)/11_eco.odb $(call stamp,flow/views.tcl $(FLOW_COMMON))
 	@mkdir -p $(dir $@)
 	@echo "views at the $* corner"
 	@FLOW_DIR=$(FLOW_DIR) VIEW_CORNER=$* $(PNR_RUN) flow/views.tcl > $(VIEWS_DIR)/$*.log 2>&1 \
 	  || { tail -20 $(VIEWS_DIR)/$*.log; exit 1; }
 
-$(VIEWS_DIR)/rawson_aec.lef: $(VIEWS_DIR)/rawson_aec_slow.lib
+$(VIEW_SLOW): $(VIEWS_DIR)/rawson_aec_slow.lib
+	@test -f $@ || { echo "views: $@ missing after the slow corner"; exit 1; }
 
-$(VIEW_SDCS): $(VIEWS_DIR)/rawson_aec_%.sdc: $(VIEWS_DIR)/rawson_aec_slow.lib $(call stamp,constraints/%.sdc)
-	@echo "constraints of the $* mode"
-	@FLOW_DIR=$(FLOW_DIR) VIEW_CORNER=slow VIEW_MODE=$* $(PNR_RUN) flow/views.tcl > $(VIEWS_DIR)/$*.log 2>&1 \
-	  || { tail -20 $(VIEWS_DIR)/$*.log; exit 1; }
+define view_sdc
+$(VIEWS_DIR)/rawson_aec_$(1)_$(2).sdc: $(VIEWS_DIR)/rawson_aec_$(2).lib $(call stamp,constraints/$(1).sdc)
+	@echo "constraints of the $(1) mode at the $(2) corner"
+	@FLOW_DIR=$(FLOW_DIR) VIEW_CORNER=$(2) VIEW_MODE=$(1) $(PNR_RUN) flow/views.tcl > $(VIEWS_DIR)/$(1)_$(2).log 2>&1 \
+	  || { tail -20 $(VIEWS_DIR)/$(1)_$(2).log; exit 1; }
+endef
+$(foreach mode,$(VIEW_MODES),$(foreach corner,$(VIEW_CORNERS),$(eval $(call view_sdc,$(mode),$(corner)))))
 
 # XOR of the layers below Metal1 between the base and the ECO GDS
 BASE_GDS ?= $(FINAL_GDS)
