@@ -19,7 +19,7 @@ KIT_LEFS := $(FLOW_HOME)/platforms/ihp-sg13g2/lef/sg13g2_tech.lef \
   $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram/lef/RM_IHPSG13_1P_512x64_c2_bm_bist.lef \
   $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram/lef/RM_IHPSG13_1P_256x32_c2_bm_bist.lef
 
-.PHONY: synth floorplan scan power global spares stitch place cts route eco final gds clock-report clock-report-routed place-checks check-floorplan check-spares check-decap place-early place-image route-image views xor xor-test FORCE
+.PHONY: synth floorplan scan power global spares stitch place cts route eco final gds clock-report clock-report-routed place-checks check-floorplan check-spares check-decap place-early place-image route-image views xor xor-test readback FORCE
 
 # Content stamps
 # A stamp holds the hash of a file and is rewritten only when the hash
@@ -132,6 +132,32 @@ $(VIEWS_DIR)/rawson_aec_$(1)_$(2).sdc: $(VIEWS_DIR)/rawson_aec_$(2).lib $(call s
 	  || { tail -20 $(VIEWS_DIR)/$(1)_$(2).log; exit 1; }
 endef
 $(foreach mode,$(VIEW_MODES),$(foreach corner,$(VIEW_CORNERS),$(eval $(call view_sdc,$(mode),$(corner)))))
+
+# Read-back of the hand-off views
+# A top holds the block's abstract and slow timing model and takes the
+# handed-off functional constraints. Its port slacks are compared with the
+# routed block's own, timed flat with the sign-off's constraints. In the
+# functional mode the flat timing ends the max-delay path of rst_n at the
+# test-mode reset bypass mux, whose arc case analysis disables, and the model
+# keeps only the synchronizer's recovery check, so rst_n is reported but not
+# judged.
+READBACK_DIR := build/readback
+READBACK_SDC ?= $(VIEWS_DIR)/rawson_aec_func_slow.sdc
+READBACK_ENV = FLOW_DIR=$(FLOW_DIR) VIEWS_DIR=$(VIEWS_DIR) READBACK_DIR=$(READBACK_DIR)
+
+readback:
+	@mkdir -p $(READBACK_DIR)
+	@echo "readback: flat block with the sign-off's constraints"
+	@$(READBACK_ENV) READBACK_LABEL=flat READBACK_SDC=constraints/func.sdc $(PNR_RUN) scripts/readback_flat.tcl \
+	  > $(READBACK_DIR)/flat.log 2>&1 || { tail -20 $(READBACK_DIR)/flat.log; exit 1; }
+	@echo "readback: flat block with $(READBACK_SDC)"
+	@$(READBACK_ENV) READBACK_LABEL=handoff READBACK_SDC=$(READBACK_SDC) $(PNR_RUN) scripts/readback_flat.tcl \
+	  > $(READBACK_DIR)/handoff.log 2>&1 || { tail -20 $(READBACK_DIR)/handoff.log; exit 1; }
+	@echo "readback: top with the abstract and the timing model"
+	@$(READBACK_ENV) READBACK_SDC=$(READBACK_SDC) $(PNR_RUN) scripts/readback_top.tcl \
+	  > $(READBACK_DIR)/top.log 2>&1 || { tail -20 $(READBACK_DIR)/top.log; exit 1; }
+	@$(PYTHON) scripts/readback_compare.py $(READBACK_DIR)/ports_flat.txt $(READBACK_DIR)/ports_handoff.txt \
+	  $(READBACK_DIR)/ports_top.txt --report $(READBACK_DIR)/readback.rpt --model-gap rst_n
 
 # XOR of the layers below Metal1 between the base and the ECO GDS
 BASE_GDS ?= $(FINAL_GDS)
