@@ -19,7 +19,7 @@ KIT_LEFS := $(FLOW_HOME)/platforms/ihp-sg13g2/lef/sg13g2_tech.lef \
   $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram/lef/RM_IHPSG13_1P_512x64_c2_bm_bist.lef \
   $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram/lef/RM_IHPSG13_1P_256x32_c2_bm_bist.lef
 
-.PHONY: synth floorplan scan power global spares stitch place cts route eco final gds clock-report clock-report-routed place-checks check-floorplan check-spares check-decap place-early place-image route-image views xor xor-test readback FORCE
+.PHONY: synth floorplan scan power global spares stitch place cts route eco final gds clock-report clock-report-routed place-checks check-floorplan check-spares check-decap place-early place-image route-image views xor xor-test readback integration-tables FORCE
 
 # Content stamps
 # A stamp holds the hash of a file and is rewritten only when the hash
@@ -173,6 +173,11 @@ xor-test:
 	@mkdir -p $(XOR_DIR)
 	$(PYTHON) scripts/gds_move_cell.py $(BASE_GDS) $(XOR_DIR)/moved_cell.gds
 	$(PYTHON) scripts/xor_base_layers.py $(BASE_GDS) $(XOR_DIR)/moved_cell.gds; test $$? -eq 1
+
+# Pin and feed point tables of the integration guide, from the routed DEF
+# and the power grid stage's feed points
+integration-tables:
+	$(PYTHON) scripts/integration_tables.py --def $(FINAL_DEF) --sources $(FLOW_DIR)/power_sources.toml --doc doc/integration.rst
 
 # Clock report of the tree: insertion delay and skew by group
 clock-report: $(FLOW_DIR)/8_cts.odb scripts/clock_report.tcl
