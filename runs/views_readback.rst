@@ -174,6 +174,10 @@ The shift mode's handed-off constraints, timed flat by hand in the same way
 against the sign-off's at the slow corner, showed the same pattern: inputs
 within 0.1 ps, outputs 0.036 to 0.21 ns lower.
 
+Both slow constraint files, functional and shift, were read into OpenSTA
+(``sta``) on the handed-off netlist and the kit's slow Liberty alone, with no
+error or warning, so they stand without the sign-off's files.
+
 Not checked
 -----------
 
