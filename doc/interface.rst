@@ -256,6 +256,53 @@ Where requests meet
      - ignored, as during reset
    * - APB access during BIST
      - served normally
+   * - CTRL write that sets or clears FREEZE and a coefficient step (ECO
+       revision)
+     - a step whose write cycle comes after the cycle in which the write lands
+       obeys the new value. A step that writes in that same cycle obeys the
+       old value (see ECO revision)
+
+ECO revision
+------------
+
+The ECO revision adds CTRL.FREEZE at bit 8. It is read and write, resets to 0
+with ``rst_n``, and keeps its value through ``presetn``, ``trst_n``, BIST and
+CTRL.CLEAR. On the base, bit 8 is reserved and reads 0. While FREEZE is 1, no
+coefficient step writes, so A2_c and A3_c of every channel hold their values,
+while the weight update and the constraint go on as ADAPT_EN says. APB writes
+of A2_c and A3_c and CTRL.CLEAR act as in the base. FREEZE shares CTRL with
+ADAPT_EN and CLEAR, so every write of CTRL must carry the FREEZE value that
+you want to keep.
+
+FREEZE is not latched at the start of a block, as ADAPT_EN is. It gates each
+coefficient step at the step's write cycle, the one ``clk`` cycle in which the
+step writes a2 and a3 of its channel. Phase B has four such cycles, one for
+each channel, about 37 cycles after the sequencer starts the step, so a write
+during phase B can hold the later channels of a block while the earlier ones
+have already stepped.
+
+A CTRL write lands in one ``clk`` cycle, at whose end the register file takes
+the new value. In RTL simulation this is the cycle that begins with the second
+rising ``clk`` edge after the rising ``pclk`` edge that ends the setup phase,
+because the request passes the two flip-flops of its synchronizer. A step
+obeys the value of FREEZE that CTRL holds during its write cycle, so the
+outcome follows from the landing cycle minus the step's write cycle:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Landing cycle minus write cycle
+     - Write that sets FREEZE
+     - Write that clears FREEZE
+   * - -1 or less
+     - the step is held
+     - the step writes
+   * - 0
+     - the step writes
+     - the step is held
+   * - +1 or more
+     - the step writes
+     - the step is held
 
 TAP
 ---

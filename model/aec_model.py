@@ -20,6 +20,7 @@ ADDR_COEF = 0x020
 
 CTRL_ADAPT_EN = 0x01
 CTRL_CLEAR = 0x10
+CTRL_FREEZE = 0x100
 
 RESET_MU = 0x0804
 RESET_DELTA = 0x10000
@@ -325,7 +326,9 @@ def coefficient_step(a, g, p, coef_delta, mu_coef):
 # Whole datapath
 
 class AecModel:
-    def __init__(self):
+    # freeze=True models the ECO revision, where CTRL bit 8 is FREEZE
+    def __init__(self, freeze=False):
+        self.ctrl_bits = CTRL_ADAPT_EN | (CTRL_FREEZE if freeze else 0)
         self.ctrl = 0
         self.mu = RESET_MU
         self.delta = RESET_DELTA
@@ -352,7 +355,7 @@ class AecModel:
         address &= 0xFFC
         data &= 0xFFFFFFFF
         if address == ADDR_CTRL:
-            self.ctrl = data & CTRL_ADAPT_EN
+            self.ctrl = data & self.ctrl_bits
             if data & CTRL_CLEAR:
                 self.clear()
         elif address == ADDR_MU:
@@ -391,7 +394,13 @@ class AecModel:
             word = (word << 16) | (self.a2[channel] & 0xFFFF)
         return word
 
-    def process_block(self, block, reference_window, mic):
+    # step_writes maps a channel to the CTRL words that land during phase B
+    # before the write cycle of that channel's coefficient step. A word that
+    # lands in that cycle or later belongs to the next channel, or to the
+    # events after the block.
+    def process_block(self, block, reference_window, mic, step_writes=None):
+        adapt = bool(self.ctrl & CTRL_ADAPT_EN)
+
         # Transform the three terms into slot b mod 32
         slot = block % PARTITIONS
         for term, samples in enumerate(basis(reference_window)):
@@ -417,14 +426,15 @@ class AecModel:
         y[2], y[3] = estimates(outputs[2], outputs[3])
         e = [sat16(np.asarray(mic[c], dtype=np.int64) - y[c]) for c in range(CHANNELS)]
 
-        # Adapt each channel in turn
+        # Adapt each channel in turn, with ADAPT_EN as it stood at the start of the block
         for channel in range(CHANNELS):
-            self.adapt_channel(block, channel, e[channel], inputs[channel], terms)
+            for data in (step_writes or {}).get(channel, ()):
+                self.write_register(ADDR_CTRL, data)
+            if adapt:
+                self.adapt_channel(block, channel, e[channel], inputs[channel], terms)
         return y, e
 
     def adapt_channel(self, block, channel, errors, z, terms):
-        if not self.ctrl & CTRL_ADAPT_EN:
-            return
         w_re = self.w_re[channel]
         w_im = self.w_im[channel]
 
@@ -440,17 +450,19 @@ class AecModel:
         self.w_re[channel] = w_re
         self.w_im[channel] = w_im
 
-        # Step the coefficients
+        # Step the coefficients unless FREEZE holds them
+        if self.ctrl & CTRL_FREEZE:
+            return
         self.a2[channel] = coefficient_step(self.a2[channel], g2, p2, self.coef_delta, self.mu_coef)
         self.a3[channel] = coefficient_step(self.a3[channel], g3, p3, self.coef_delta, self.mu_coef)
 
 
-def run(reference, mic, registers=(), events=(), progress=None):
+def run(reference, mic, registers=(), events=(), progress=None, freeze=False, step_events=()):
     reference = np.asarray(reference, dtype=np.int64)
     mic = np.asarray(mic, dtype=np.int64)
     samples = len(reference)
     blocks = samples // BLOCK
-    model = AecModel()
+    model = AecModel(freeze)
     for address, data in registers:
         model.write_register(address, data)
 
@@ -462,7 +474,11 @@ def run(reference, mic, registers=(), events=(), progress=None):
     for block in range(blocks):
         start = block * BLOCK
         window = history[start:start + POINTS]
-        y, e = model.process_block(block, window, mic[:, start:start + BLOCK])
+        step_writes = {}
+        for event_block, channel, data in step_events:
+            if event_block == block:
+                step_writes.setdefault(channel, []).append(data)
+        y, e = model.process_block(block, window, mic[:, start:start + BLOCK], step_writes)
         for channel in range(CHANNELS):
             estimate[start + LATENCY:start + LATENCY + BLOCK, channel] = y[channel][:max(0, samples - start - LATENCY)]
             cancel[start + LATENCY:start + LATENCY + BLOCK, channel] = e[channel][:max(0, samples - start - LATENCY)]

@@ -163,11 +163,22 @@ def case_clear():
     return x, mic, registers, events
 
 
+def case_freeze():
+    x, mic, registers, _ = case_workload()
+    events = [(1, model.ADDR_CTRL, model.CTRL_ADAPT_EN | model.CTRL_FREEZE),
+              (4, model.ADDR_CTRL, model.CTRL_ADAPT_EN)]
+    return x, mic, registers, events
+
+
 CASE_LIST = {
     "workload": case_workload,
     "static": case_static,
     "clear": case_clear,
+    "freeze": case_freeze,
 }
+
+# Cases of the ECO revision, with CTRL.FREEZE
+FREEZE_CASES = ("freeze",)
 
 
 # Files
@@ -187,7 +198,7 @@ def pack(values, width=16):
 
 def write_case(name, folder):
     x, mic, registers, events = CASE_LIST[name]()
-    estimate, cancel, coefficients, _ = model.run(x, mic, registers, events)
+    estimate, cancel, coefficients, _ = model.run(x, mic, registers, events, freeze=name in FREEZE_CASES)
     folder.mkdir(parents=True, exist_ok=True)
 
     stimulus = [pack([x[n]] + [mic[c, n] for c in range(model.CHANNELS)]) for n in range(len(x))]

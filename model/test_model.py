@@ -171,6 +171,68 @@ def test_reserved_ctrl_bit(capsys):
     assert (state.w_re == held[2]).all()
 
 
+def test_freeze_bit(capsys):
+    rng = np.random.RandomState(5)
+    x = gen_cases.far_end(rng, 5 * model.BLOCK, 24000)
+    mic, _ = gen_cases.microphones(rng, x)
+    history = np.concatenate([np.zeros(model.BLOCK, dtype=np.int64), x])
+
+    def block_of(state, block, step_writes=None):
+        start = block * model.BLOCK
+        state.process_block(block, history[start:start + model.POINTS], mic[:, start:start + model.BLOCK],
+                            step_writes)
+
+    def fresh(freeze):
+        state = model.AecModel(freeze)
+        for address, data in gen_cases.case_workload()[2]:
+            state.write_register(address, data)
+        return state
+
+    # Bit 8 reads 0 on the base and FREEZE in the ECO revision
+    base = fresh(False)
+    eco = fresh(True)
+    for state in (base, eco):
+        state.write_register(model.ADDR_CTRL, 0xFFFFFFEF)
+    assert base.read_register(model.ADDR_CTRL) == model.CTRL_ADAPT_EN
+    assert eco.read_register(model.ADDR_CTRL) == model.CTRL_ADAPT_EN | model.CTRL_FREEZE
+
+    # FREEZE holds both coefficients while the weights adapt
+    for state in (base, eco):
+        state.write_register(model.ADDR_CTRL, model.CTRL_ADAPT_EN)
+        for block in range(3):
+            block_of(state, block)
+        state.write_register(model.ADDR_CTRL, model.CTRL_ADAPT_EN | model.CTRL_FREEZE)
+    held = (list(eco.a2), list(eco.a3))
+    weights = eco.w_re.copy()
+    block_of(base, 3)
+    block_of(eco, 3)
+    assert (list(eco.a2), list(eco.a3)) == held
+    assert (base.a2, base.a3) != held
+    assert (eco.w_re != weights).any()
+    assert (eco.w_re == base.w_re).all()
+
+    # Clearing FREEZE lets the steps run again
+    eco.write_register(model.ADDR_CTRL, model.CTRL_ADAPT_EN)
+    block_of(eco, 4)
+    assert all(pair != start for pair, start in zip(zip(eco.a2, eco.a3), zip(*held)))
+
+    # A write that lands ahead of channel 2's step write holds channels 2 and 3 only
+    states = [fresh(True) for _ in range(3)]
+    for state in states:
+        state.write_register(model.ADDR_CTRL, model.CTRL_ADAPT_EN)
+        for block in range(3):
+            block_of(state, block)
+    before = list(states[0].a2)
+    block_of(states[0], 3, {2: [model.CTRL_ADAPT_EN | model.CTRL_FREEZE]})
+    block_of(states[1], 3)
+    block_of(states[2], 3, {0: [model.CTRL_ADAPT_EN | model.CTRL_FREEZE]})
+    assert states[0].a2[:2] == states[1].a2[:2]
+    assert states[0].a2[2:] == before[2:] != states[1].a2[2:]
+    assert states[2].a2 == before
+    with capsys.disabled():
+        print("\n  a2 %s held at %s from channel 2 on" % (states[0].a2, before[2:]))
+
+
 def test_cases_current(tmp_path, capsys):
     for name in gen_cases.CASE_LIST:
         samples, blocks = gen_cases.write_case(name, tmp_path / name)
