@@ -21,7 +21,9 @@ module rawson_aec_tb;
   localparam logic [31:0] RESET_MU         = 32'h0000_0804;
   localparam logic [31:0] RESET_DELTA      = 32'h0001_0000;
   localparam logic [31:0] RESET_COEF_DELTA = 32'h0010_0000;
+  localparam logic [31:0] CTRL_ADAPT_EN    = 32'h0000_0001;
   localparam logic [31:0] CTRL_CLEAR       = 32'h0000_0010;
+  localparam logic [31:0] CTRL_FREEZE      = 32'h0000_0100;
 
   // STATUS bits
   localparam int READY   = 0;
@@ -207,6 +209,24 @@ module rawson_aec_tb;
   longint worst_adapt = 0;
   longint estimate_cycles = 0;
 
+  // Residual and microphone energy of each block's outputs
+  real    residual_energy [int];
+  real    echo_energy [int];
+
+  // Step and CTRL write cycles, set only by the step probe of the freeze edge run
+  int     probes_bound = 0;
+  int     step_setups = 0;
+  longint step_setup_cycle = 0;
+  int     step_setup_channel = 0;
+  int     step_writes = 0;
+  longint step_write_cycle = 0;
+  bit     step_write_enabled = 1'b0;
+  int     ctrl_landings = 0;
+  longint ctrl_land_cycle = 0;
+  logic [31:0] ctrl_land_data = '0;
+  real    last_clk_rise = 0.0;
+  real    last_pclk_fall = 0.0;
+
   // Generate the clocks at odd phases
   // A constant delay simulates about twice as fast as a variable one, so the
   // nominal core clock takes it.
@@ -249,6 +269,15 @@ module rawson_aec_tb;
   // Count cycles on the rising edges
   always @(posedge clk) begin
     cycle <= cycle + 1;
+  end
+
+  // Keep the last edges, to time a CTRL write against a step
+  always @(posedge clk) begin
+    last_clk_rise = $realtime;
+  end
+
+  always @(negedge pclk) begin
+    last_pclk_fall = $realtime;
   end
 
   always @(posedge pclk) begin
@@ -483,6 +512,25 @@ module rawson_aec_tb;
     fail({"mismatch at ", text});
   endfunction
 
+  // Add one output to its block's residual and microphone energy
+  function automatic void add_energy(input int index);
+    int block;
+    logic [79:0] sample;
+    if (index < LATENCY || stimulus.size() == 0) begin
+      return;
+    end
+    block = (index - LATENCY) / BLOCK;
+    sample = stimulus[(index - LATENCY) % stimulus.size()];
+    if (!residual_energy.exists(block)) begin
+      residual_energy[block] = 0.0;
+      echo_energy[block] = 0.0;
+    end
+    for (int c = 0; c < 4; c++) begin
+      residual_energy[block] += real'($signed(out_cancel[16 * c +: 16])) ** 2;
+      echo_energy[block] += real'($signed(sample[16 + 16 * c +: 16])) ** 2;
+    end
+  endfunction
+
   // Match every out_strobe with the in_strobe 8 cycles earlier
   always @(negedge clk) begin
     int slot;
@@ -505,6 +553,7 @@ module rawson_aec_tb;
           if (ring_mode[slot] != SKIP && out_count < expected.size()) begin
             compare_output(out_count, ring_cycle[slot]);
           end
+          add_energy(out_count);
           if (out_count % BLOCK == BLOCK - 1) begin
             block_end_cycle[out_count / BLOCK] = ring_cycle[slot] + 1;
             block_end_time[out_count / BLOCK] = ring_time[slot] + clk_period / 2.0;
@@ -1885,6 +1934,265 @@ module rawson_aec_tb;
     stream_on = 1'b0;
   endtask
 
+  // Test: FREEZE of the ECO revision, coefficients held while the weights adapt
+  task automatic test_freeze();
+    int freeze_from;
+    int freeze_to;
+    logic [31:0] held [8];
+    logic [31:0] now [8];
+    real ratio;
+    real first_ratio;
+
+    // Find the blocks after which the case sets and clears FREEZE
+    freeze_from = -1;
+    freeze_to = -1;
+    foreach (events[i]) begin
+      if (events[i][43:32] == ADDR_CTRL && events[i][8] && freeze_from < 0) begin
+        freeze_from = int'(events[i][63:48]);
+      end
+      if (events[i][43:32] == ADDR_CTRL && !events[i][8] && freeze_from >= 0) begin
+        freeze_to = int'(events[i][63:48]);
+      end
+    end
+    if (freeze_from < 0 || freeze_to < freeze_from + 2 || freeze_to + 1 >= stimulus.size() / BLOCK) begin
+      fail("the case must set FREEZE for two blocks or more and then clear it");
+      return;
+    end
+
+    power_up();
+    wait_ready("start-up clear");
+
+    // Read FREEZE back
+    note("CTRL.FREEZE read back");
+    apb_check(ADDR_CTRL, 32'h0, "CTRL after reset, FREEZE clear");
+    apb_write_word(ADDR_CTRL, CTRL_FREEZE);
+    apb_check(ADDR_CTRL, CTRL_FREEZE, "CTRL with FREEZE alone");
+    apb_write_word(ADDR_CTRL, ~CTRL_CLEAR);
+    apb_check(ADDR_CTRL, CTRL_FREEZE | CTRL_ADAPT_EN, "CTRL with every bit but CLEAR written, bit 1 reserved");
+    apb_write_word(ADDR_CTRL, 32'h0);
+    apb_check(ADDR_CTRL, 32'h0, "CTRL with FREEZE cleared");
+
+    // Follow the case, with every output and coefficient against the model
+    note($sformatf("FREEZE set after block %0d and cleared after block %0d", freeze_from, freeze_to));
+    write_case_registers();
+    start_stream(stimulus.size());
+    for (int b = 0; b < stimulus.size() / BLOCK; b++) begin
+      wait (blocks_ended > b);
+      finish_block(b, 1'b0, 1'b1);
+      read_coefficients(now);
+      if (b == freeze_from) begin
+        held = now;
+      end
+      for (int i = 0; i < 8; i++) begin
+        if (b > freeze_from && b <= freeze_to && now[i] !== held[i]) begin
+          fail($sformatf("block %0d with FREEZE: %03h reads %08h, expected %08h held", b, ADDR_COEF + 12'(4 * i), now[i], held[i]));
+        end
+        if (b == freeze_to + 1 && now[i] === held[i]) begin
+          fail($sformatf("block %0d after FREEZE cleared: %03h still reads %08h", b, ADDR_COEF + 12'(4 * i), now[i]));
+        end
+      end
+      apply_events(b);
+      foreach (events[i]) begin
+        if (int'(events[i][63:48]) == b && events[i][43:32] == ADDR_CTRL) begin
+          apb_check(ADDR_CTRL, events[i][31:0] & (CTRL_FREEZE | CTRL_ADAPT_EN), $sformatf("CTRL after the event of block %0d", b));
+        end
+      end
+    end
+    drain_stream();
+    if (values_checked != expected.size()) begin
+      fail($sformatf("%0d of %0d outputs checked", values_checked, expected.size()));
+    end
+
+    // The residual of every later block filtered with the coefficients held is below the first one's
+    first_ratio = residual_energy[freeze_from + 1] / echo_energy[freeze_from + 1];
+    for (int b = freeze_from + 1; b <= freeze_to; b++) begin
+      ratio = residual_energy[b] / echo_energy[b];
+      note($sformatf("block %0d with the coefficients held: residual %0.3f of the microphone energy", b, ratio));
+      if (b > freeze_from + 1 && ratio >= first_ratio) begin
+        fail($sformatf("block %0d: residual ratio %0.3f not below the %0.3f of block %0d while FREEZE was set", b, ratio,
+                       first_ratio, freeze_from + 1));
+      end
+    end
+  endtask
+
+  // Test: FREEZE kept by CTRL.CLEAR, presetn and trst_n, and cleared by rst_n in phase B
+  task automatic test_freeze_reset();
+    logic [31:0] value;
+
+    power_up();
+    wait_ready("start-up clear");
+
+    // CTRL.CLEAR written beside FREEZE keeps it
+    note("CTRL.CLEAR written with FREEZE");
+    apb_write_word(ADDR_CTRL, CTRL_FREEZE | CTRL_ADAPT_EN | CTRL_CLEAR);
+    value = CTRL_CLEAR;
+    for (int polls = 0; polls < 100 && value[4]; polls++) begin
+      apb_read_word(ADDR_CTRL, value);
+    end
+    if (value !== (CTRL_FREEZE | CTRL_ADAPT_EN)) begin
+      fail($sformatf("CTRL reads %08h after the clear, expected %08h", value, CTRL_FREEZE | CTRL_ADAPT_EN));
+    end
+
+    // presetn and trst_n alone keep FREEZE
+    write_case_registers();
+    apb_write_word(ADDR_CTRL, CTRL_FREEZE | CTRL_ADAPT_EN);
+    pulse_resets(2);
+    wait_ns(200.0);
+    apb_check(ADDR_CTRL, CTRL_FREEZE | CTRL_ADAPT_EN, "CTRL after presetn alone");
+    pulse_resets(4);
+    apb_check(ADDR_CTRL, CTRL_FREEZE | CTRL_ADAPT_EN, "CTRL after trst_n alone");
+
+    // rst_n in phase B of block 0 with FREEZE set
+    start_stream(stimulus.size());
+    wait (blocks_ended > 0);
+    wait_cycles(block_end_cycle[0] + 20000 - cycle);
+    note("rst_n in phase B of block 0 with FREEZE set");
+    stream_on = 1'b0;
+    pulse_resets(1);
+    wait_ready("start-up clear after rst_n");
+    apb_check(ADDR_CTRL, 32'h0, "CTRL after rst_n, FREEZE cleared");
+    check_coefficients_zero("coefficients after rst_n");
+
+    // The steps run again, as the model says without FREEZE
+    write_case_registers();
+    start_stream(sample_limit > 0 ? sample_limit : 3 * BLOCK - 1);
+    follow_blocks(0, stream_end / BLOCK - 1, 1'b0);
+    drain_stream();
+  endtask
+
+  // Cycle in which a CTRL write lands when its setup phase is driven at a falling pclk edge
+  // The rising pclk edge 10 ns later launches the request, and the write lands in
+  // the cycle that begins with the second rising clk edge after it, when the
+  // request has passed the two synchronizer flip-flops.
+  function automatic longint landing_cycle(input real fall_time);
+    real edges;
+    edges = $floor((fall_time + 10.0 - last_clk_rise) / clk_period);
+    return cycle + longint'(edges) + 2;
+  endfunction
+
+  // Test: FREEZE written -1, 0 and +1 cycles from coefficient step write cycles
+  // The step probe reports each step's first division, 34 cycles ahead of its write
+  // cycle, the write cycle with its coef_write, and the cycle in which each CTRL
+  // write lands. The two clocks' phases allow only some offsets at a given step, so
+  // the run toggles FREEZE at a step where an offset still missing in that
+  // direction can be reached, and goes on until all six have been met.
+  task automatic test_freeze_edge();
+    bit met [2][3];
+    int met_count;
+    int steps;
+    int trials;
+    int setups_before;
+    int writes_before;
+    int landings_before;
+    int direction;
+    int offset;
+    int channel;
+    bit frozen;
+    bit held;
+    longint write_cycle;
+    real first_fall;
+    real launch_time;
+    logic [31:0] data;
+    logic [31:0] start_values [8];
+    logic [31:0] end_values [8];
+    string what;
+
+    power_up();
+    wait_ready("start-up clear");
+    if (probes_bound != 2) begin
+      fail($sformatf("%0d of 2 step probes bound; the run needs tb/rawson_aec_step_probe.sv", probes_bound));
+      return;
+    end
+    write_case_registers();
+    stream_wrap = 1'b1;
+    start_stream(stimulus.size());
+    value_mode = SKIP;
+    frozen = 1'b0;
+    met_count = 0;
+    trials = 0;
+    for (int i = 0; i < 2; i++) begin
+      for (int j = 0; j < 3; j++) begin
+        met[i][j] = 1'b0;
+      end
+    end
+
+    for (steps = 0; steps < 64 && met_count < 6; steps++) begin
+      read_coefficients(start_values);
+
+      // Wait for the first division of the next step
+      setups_before = step_setups;
+      writes_before = step_writes;
+      wait (step_setups > setups_before);
+      write_cycle = step_setup_cycle + 34;
+      channel = step_setup_channel;
+      direction = frozen ? 1 : 0;
+
+      // Find a falling pclk edge whose write lands at a missing offset
+      launch_time = -1.0;
+      first_fall = last_pclk_fall + 20.0;
+      for (int j = 0; j < 16 && launch_time < 0.0; j++) begin
+        offset = int'(landing_cycle(first_fall + 20.0 * j) - write_cycle);
+        if (offset >= -1 && offset <= 1 && !met[direction][offset + 1]) begin
+          launch_time = first_fall + 20.0 * j;
+        end
+      end
+      // Move the strobes by a few cycles a block, so that the steps meet other pclk phases
+      // At a fixed strobe interval every block moves the steps by the same
+      // fraction of a pclk period, and only a few phases ever occur.
+      interval = 1000 + int'($urandom_range(0, 15));
+      if (launch_time < 0.0) begin
+        wait (step_writes > writes_before);
+        continue;
+      end
+
+      // Write CTRL just after that edge and see what the step did
+      data = CTRL_ADAPT_EN | (frozen ? 32'h0 : CTRL_FREEZE);
+      landings_before = ctrl_landings;
+      #(launch_time + 0.5 - $realtime);
+      apb_transfer(1'b1, ADDR_CTRL, data, 1'b1);
+      wait (step_writes > writes_before);
+      if (ctrl_landings != landings_before + 1) begin
+        fail($sformatf("%0d CTRL writes landed for one transfer", ctrl_landings - landings_before));
+      end
+      if (step_write_cycle != write_cycle) begin
+        fail($sformatf("step of channel %0d wrote in cycle %0d, expected %0d", channel, step_write_cycle, write_cycle));
+      end
+      offset = int'(ctrl_land_cycle - step_write_cycle);
+      held = offset < 0 ? !frozen : frozen;
+      if (frozen) begin
+        what = $sformatf("channel %0d step, FREEZE cleared at offset %0d from its write cycle", channel, offset);
+      end else begin
+        what = $sformatf("channel %0d step, FREEZE set at offset %0d from its write cycle", channel, offset);
+      end
+      if (step_write_enabled === held) begin
+        fail($sformatf("%s: coef_write %0d, expected %0d", what, step_write_enabled, !held));
+      end
+      read_coefficients(end_values);
+      for (int i = 0; i < 8; i++) begin
+        if ((held || i / 2 != channel) && end_values[i] !== start_values[i]) begin
+          fail($sformatf("%s: %03h reads %08h, expected %08h held", what, ADDR_COEF + 12'(4 * i), end_values[i], start_values[i]));
+        end
+      end
+      apb_check(ADDR_CTRL, data, what);
+      if (held) begin
+        note($sformatf("%s: step held", what));
+      end else begin
+        note($sformatf("%s: step written", what));
+      end
+      trials++;
+      frozen = !frozen;
+      if (offset >= -1 && offset <= 1 && !met[direction][offset + 1]) begin
+        met[direction][offset + 1] = 1'b1;
+        met_count++;
+      end
+    end
+    stream_on = 1'b0;
+    if (met_count < 6) begin
+      fail($sformatf("only %0d of the six offsets met in %0d steps", met_count, steps));
+    end
+    note($sformatf("%0d trials over %0d steps met offsets -1, 0 and +1 in both directions", trials, steps));
+  endtask
+
   // Runs
   initial begin : main
     for (int i = 0; i < 16; i++) begin
@@ -1903,6 +2211,8 @@ module rawson_aec_tb;
       case (test_name)
         "workload", "late", "long": case_name = "workload";
         "clear": case_name = "clear";
+        "freeze": case_name = "freeze";
+        "freeze_edge": case_name = "workload";
         default: case_name = "static";
       endcase
     end
@@ -1932,6 +2242,9 @@ module rawson_aec_tb;
       end
       "clear": test_clear();
       "late": test_late();
+      "freeze": test_freeze();
+      "freeze_reset": test_freeze_reset();
+      "freeze_edge": test_freeze_edge();
       "long": begin
         watchdog_ns = 1.0e9;
         test_long();
