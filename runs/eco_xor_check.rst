@@ -3,7 +3,7 @@ XOR of the layers below Metal1
 
 The ECO must leave every layer below Metal1, contacts included, as the base
 GDS has it. ``scripts/xor_base_layers.py`` reads two filled GDS files with
-KLayout, flattens every such layer and XORs it in tiles of 400 um on four
+KLayout, flattens every such layer and XORs it in tiles of 200 um on four
 threads. It always compares the device and well layers that the rule names
 (Activ, GatPoly, Cont, NWell, PWell, nSD, pSD, ThickGateOx, SalBlock), and
 every other layer that either file holds and the kit's layer table does not
@@ -40,14 +40,33 @@ Clean self-compare
     PWell.drawing (46/0)                   0           0  clean
     TEXT.drawing (63/0)                    0           0  clean
     prBoundary.boundary (189/4)      430,951     430,951  clean
-    xor: 13 layers, 0 differ, 240.9 s
+    xor: 13 layers, 0 differ, 223.8 s
     PASS
 
-Reading both files took 10 s and counting the flat shapes 4 s. The XOR of
-about 60 million flat shapes in each file took the rest, 14.4 CPU minutes in 4.0 minutes.
-A self-compare is the slowest case, since every shape is matched. The first
-self-compare, on the GDS of the layout before, took 3 min 59 s with at most
-1.6 GB of memory.
+Reading both files took 12 s and counting the flat shapes 4 s. The XOR of
+about 60 million flat shapes in each file took the rest, 13.6 CPU minutes in
+3.5 minutes, with at most 1.3 GB of memory. A self-compare is the slowest
+case, since every shape is matched. The tile size was chosen by timing the
+self-compare:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Tile
+     - Wall time
+     - Memory
+   * - 100 um
+     - 227 s
+     - 1.0 GB
+   * - 200 um (kept)
+     - 221 to 224 s
+     - 1.2 to 1.3 GB
+   * - 400 um
+     - 241 s
+     - not measured on this GDS, 1.6 GB on the one before
+   * - 800 um
+     - 259 s
+     - 3.2 GB
 
 Damaged copy
 ------------
@@ -64,7 +83,7 @@ nearest the lower left corner, at (32.16, 18.90) um.
     GatPoly.drawing (5/0)         10,642,295  10,642,295  4 polygons, 1.298 um2 within (32.49, 15.54) to (34.20, 18.49)
     Cont.drawing (6/0)            29,080,034  29,080,034  31 polygons, 0.544 um2 within (32.32, 15.79) to (34.19, 18.98)
     pSD.drawing (14/0)             2,709,631   2,709,631  2 polygons, 0.748 um2 within (32.23, 15.30) to (32.57, 19.08)
-    xor: 13 layers, 4 differ, 248.9 s
+    xor: 13 layers, 4 differ, 206.7 s
     FAIL: Activ.drawing, GatPoly.drawing, Cont.drawing, pSD.drawing
 
 NWell stays clean because the well of that row runs unbroken from 26.64 to
@@ -80,12 +99,12 @@ NWell stays clean because the well of that row runs unbroken from 26.64 to
      - Exit
    * - self-compare
      - ``make xor`` with the same GDS as base and ECO
-     - 4 min 1 s
+     - 3 min 44 s
      - none
      - 0
    * - damaged copy
      - ``make xor-test``
-     - 4 min 21 s, copy included
+     - 3 min 38 s, copy included
      - Activ, GatPoly, Cont, pSD
      - 1, so the target passes
 

@@ -110,7 +110,7 @@ def main():
     parser.add_argument("base", help="base GDS")
     parser.add_argument("eco", help="ECO GDS")
     parser.add_argument("--top", help="top cell, if a file has more than one")
-    parser.add_argument("--tile", type=float, default=400.0, help="tile size in um")
+    parser.add_argument("--tile", type=float, default=200.0, help="tile size in um")
     parser.add_argument("--threads", type=int, default=MAX_THREADS)
     parser.add_argument("--tech", default=os.path.join(os.environ.get("PDK_ROOT", "/opt/pdk"),
                                                        "ihp-sg13g2/libs.tech/klayout/tech"))
