@@ -532,7 +532,10 @@ Views
 into ``build/flow/views``. The timing model and parasitics of each corner are
 made in a session of their own, since with several corners loaded the fast
 model would take the slow corner's clock-to-output and hide hold misses at
-the chip top. You also receive the filled GDS (``build/flow/final``).
+the chip top. Like every stage, ``make views`` first rebuilds the layout if
+any of its inputs has changed since, so to write the views of the database as
+it stands, run ``make -o build/flow/11_eco.odb views``. You also receive the
+filled GDS (``build/flow/final``).
 
 .. list-table::
    :header-rows: 1

@@ -3,7 +3,10 @@ Hand-off views and their read-back
 
 ``make views`` ran on the routed and repaired database that ``build/flow``
 held at the time (die 3,812.16 by 2,392.74 um), in nine sessions of one
-corner or one mode and corner each, at 4 threads. It took 1 min 12 s in all,
+corner or one mode and corner each, at 4 threads. It ran as
+``make -o build/flow/11_eco.odb views``, since the flow's inputs in the work
+tree had changed after that layout was made and make would otherwise have
+rebuilt it first. It took 1 min 12 s in all,
 about 20 s for each corner's extraction, model, abstract and netlists and
 3 to 4 s for each mode's constraints. ``make readback`` then took 6 s.
 
