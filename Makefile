@@ -215,6 +215,73 @@ route-image: $(FLOW_DIR)/routed.png
 $(FLOW_DIR)/routed.png: $(FINAL_DEF) scripts/place_image.tcl
 	QT_QPA_PLATFORM=offscreen PLACED_DEF=$(FINAL_DEF) IMAGE=$@ HIDDEN_LAYERS="Metal1 TopMetal1" $(OPENROAD) -exit scripts/place_image.tcl
 
+# Freeze ECO
+# The patch in eco/ goes to a copy of the RTL, so that rtl/ still builds the
+# base. The layout stage changes the base's repaired database on spare cells
+# and metal alone, in a folder of its own.
+ECO_PATCH := eco/freeze.patch
+ECO_BUILD := build/eco
+ECO_RTL := $(patsubst rtl/%,$(ECO_BUILD)/rtl/%,$(RTL))
+ECO_NETLIST := $(ECO_BUILD)/synth/rawson_aec.v
+ECO_BASE_DIR ?= $(FLOW_DIR)
+ECO_DIR ?= build/flow_eco
+ECO_DB := $(ECO_DIR)/12_freeze.odb
+ECO_FINAL_DIR := $(ECO_DIR)/final
+ECO_DEF := $(ECO_FINAL_DIR)/rawson_aec.def
+ECO_GDS := $(ECO_FINAL_DIR)/rawson_aec.gds
+ECO_SCRIPTS := flow/eco_freeze.tcl flow/eco_freeze_edits.tcl rtl/aec_regs.sv
+
+.PHONY: eco-rtl eco-synth eco-layout eco-gds
+
+eco-rtl: $(ECO_RTL) $(ECO_BUILD)/design.json
+
+$(ECO_RTL) &: $(RTL) $(ECO_PATCH)
+	@rm -rf $(ECO_BUILD)/rtl
+	@mkdir -p $(ECO_BUILD)/rtl
+	@cp $(RTL) $(ECO_BUILD)/rtl/
+	@patch -d $(ECO_BUILD) -p1 --fuzz=0 --no-backup-if-mismatch < $(ECO_PATCH)
+
+$(ECO_BUILD)/design.json: design.json
+	@mkdir -p $(dir $@)
+	@sed 's|"rtl/|"$(ECO_BUILD)/rtl/|' $< > $@
+	@echo "wrote $@"
+
+# Synthesis of the ECO RTL, for its own sign-off and proofs
+eco-synth: $(ECO_NETLIST)
+
+$(ECO_NETLIST): $(ECO_RTL) tools/synth.tcl flow/settings.tcl constraints/func.sdc
+	@mkdir -p $(dir $@)
+	@echo "synthesis of the ECO RTL at LANES=$(LANES)"
+	@$(SYNTH_RUN) $(ECO_BUILD)/synth $(LANES) $(ECO_RTL) > $(ECO_BUILD)/synth/synth.log 2>&1 \
+	  || { tail -20 $(ECO_BUILD)/synth/synth.log; exit 1; }
+	@cat $(ECO_BUILD)/synth/units.tsv
+
+# Spare cells and metal on the base's database, then the final DEF and
+# netlist beside it
+eco-layout: $(ECO_DEF)
+
+$(ECO_DB): $(ECO_BASE_DIR)/11_eco.odb $(ECO_SCRIPTS) $(FLOW_COMMON)
+	@mkdir -p $(ECO_DIR)
+	@echo "freeze ECO on $(ECO_BASE_DIR)/11_eco.odb"
+	@FLOW_DIR=$(ECO_BASE_DIR) ECO_DIR=$(ECO_DIR) $(PNR_RUN) flow/eco_freeze.tcl > $(ECO_DIR)/12_freeze.log 2>&1 \
+	  || { tail -20 $(ECO_DIR)/12_freeze.log; exit 1; }
+	@grep '^freeze: ' $(ECO_DIR)/12_freeze.log
+
+$(ECO_DEF): $(ECO_DB)
+
+# GDS merge and metal fill of the ECO, as for the base
+# Fill draws only on Metal2 and above, so the layers below Metal1 stay those
+# of the base.
+eco-gds: $(ECO_GDS)
+
+$(ECO_GDS): $(ECO_DEF) flow/gds.py flow/fill.py
+	@echo "GDS merge and fill of the ECO"
+	@$(KLAYOUT) -zz -rd def_file=$(ECO_DEF) -rd out_file=$(ECO_FINAL_DIR)/unfilled.gds -r flow/gds.py > $(ECO_FINAL_DIR)/gds.log 2>&1 \
+	  || { tail -20 $(ECO_FINAL_DIR)/gds.log; exit 1; }
+	@$(KLAYOUT) -zz -rd in_file=$(ECO_FINAL_DIR)/unfilled.gds -rd out_file=$@ -r flow/fill.py > $(ECO_FINAL_DIR)/fill.log 2>&1 \
+	  || { tail -20 $(ECO_FINAL_DIR)/fill.log; exit 1; }
+	@cat $(ECO_FINAL_DIR)/fill.log
+
 include tools/equiv.mk
 include tools/verify.mk
 
