@@ -6,6 +6,7 @@ root=$(cd "$(dirname "$0")/.." && pwd)
 usage="usage: tools/equiv.sh synth|place NETLIST FOLDER | route PLACED_NETLIST ROUTED_NETLIST FOLDER"
 step=${1:?$usage}
 lanes=${LANES:-2}
+rtl_dir=${RTL_DIR:-$root/rtl}
 
 fail() {
   echo "FAIL equivalence $step: $1"
@@ -36,6 +37,7 @@ case $step in
     ;;
 esac
 [ -f "$netlist" ] || fail "no netlist $netlist"
+[ -d "$rtl_dir" ] || fail "no RTL folder $rtl_dir"
 
 # Name the slow libraries, macros last
 platform_lib=$FLOW_HOME/platforms/ihp-sg13g2/lib
@@ -79,10 +81,10 @@ else
     remove_options="--remove-port scan_out"
     constants="constants: {scan_en: 0}"
   fi
-  echo "equivalence $step: writing the reference of the RTL at LANES=$lanes"
+  echo "equivalence $step: writing the reference of the RTL in $rtl_dir at LANES=$lanes"
   # shellcheck disable=SC2086
   if ! gatesyn ref --top rawson_aec -G "LANES=$lanes" $lib_options $remove_options --threads 4 \
-      --findings "$work/ref.findings" -o "$work/in/ref.v" "$root"/rtl/*.sv > "$work/ref.log" 2>&1; then
+      --findings "$work/ref.findings" -o "$work/in/ref.v" "$rtl_dir"/*.sv > "$work/ref.log" 2>&1; then
     tail -20 "$work/ref.log"
     fail "the reference was not written"
   fi

@@ -16,3 +16,8 @@ proc repair_routed {rounds setup_margin hold_margin rules route_args} {
   repair_routed_timing -rounds $rounds -setup_margin $setup_margin -hold_margin $hold_margin \
     -extract_args [list -ext_model_file $rules] -route_args $route_args
 }
+
+# Route changed nets in detail, curing antennas with metal alone
+proc route_metal_only {route_args} {
+  detailed_route {*}$route_args -bridge_antennas
+}
