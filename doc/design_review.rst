@@ -146,3 +146,67 @@ or run has been done and what it showed.
        read, with no register changing without a whole bus write. Status:
        ``reset_sweep`` passes on RTL, and the APB unit bench sweeps 64 resets
        at minimum length across a write.
+   * - E1
+     - The base had CTRL.COEF_EN, which already stopped the coefficient step
+       while the weights adapted. The ECO's freeze bit then added nothing
+       that software could not do on the base, and no bench result could
+       tell the ECO netlist from the base.
+     - medium
+     - The base keeps no control that holds the coefficients apart from the
+       weights. ADAPT_EN enables both stages, CTRL bit 1 is reserved and
+       reads 0, and FREEZE at CTRL bit 8 belongs to the ECO alone. This was
+       an RTL change after freeze, so the netlist was synthesized and laid
+       out again.
+     - Bench run ``access``: CTRL bit 1 written alone and beside ADAPT_EN
+       reads 0, three blocks of the static case with ADAPT_EN step every
+       coefficient away from its written value as the model does, and two
+       blocks with bit 1 alone hold every coefficient. Status: passes on the
+       RTL, and fails on the read-back and the held coefficients against
+       the RTL before the change. The ECO's FREEZE runs, which must fail on
+       the base and pass on the ECO netlist, are not yet run on an ECO
+       netlist.
+   * - E2
+     - The ECO's FREEZE flop takes its clock from the nearest leaf of the
+       clk tree, which can be a unit's gated leaf or an SRAM's early branch:
+       a CTRL write while that gate is off leaves FREEZE at 0, and an early
+       clock risks hold into the read data, which the ECO cannot repair.
+     - high
+     - Clock FREEZE from the leaf that clocks the CTRL flip-flops (the
+       ECO stage requires a leaf of the same phase as theirs), and show by a
+       clock-path report that no gate lies before it.
+     - Equivalence of the ECO netlist with the patched RTL, and the ECO's
+       own sign-off timing. Status: the proofs passed on an earlier base
+       only; on this base the ECO was built but not yet proved or signed
+       off.
+   * - E3
+     - Gating every load of ``coef_write`` also gates any other reader that
+       synthesis gave that net, which could stop the coefficient unit's
+       state machine and phase B.
+     - medium
+     - Gate only the a2 and a3 write enables, after listing the net's loads
+       in the base netlist.
+     - Equivalence with the patched RTL, and a bench run on the ECO netlist
+       with FREEZE and ADAPT_EN set over whole blocks (no OVERRUN or LATE).
+       Status: not run on this base.
+   * - E4
+     - A metal-only ECO has no antenna repair by diodes, which would add
+       cells and break the XOR below Metal1; the ECO also needs nets (the
+       CTRL write enable, the read decode) that the base did not keep by
+       name.
+     - medium
+     - The ECO stage routes with metal bridges only and fails on any
+       antenna violation, finds the tapped nets by their function in the
+       netlist and checks them by truth tables.
+     - The sign-off's antenna check and the XOR on the ECO layout. Status:
+       the stage ran on this base with no antenna violation and its truth
+       table checks passed; the XOR and the sign-off are not run.
+   * - E5
+     - Lower findings on the ECO specification: FREEZE is not on a scan
+       chain, a read-modify-write of CTRL across the end of a clear starts
+       a second clear, the landing rule should say "strictly after", the
+       register table still calls bit 8 reserved without naming the ECO's
+       FREEZE, and the fill after the ECO must be drawn anew on the metal
+       layers only.
+     - low
+     - To be settled in the specification of the ECO revision.
+     - Not yet done.
