@@ -201,3 +201,13 @@ more wires than free tracks after it. Area is the placed cell and macro area.
      - NW.b1, 6,436 markers at the SRAMs
      - 5.668
      - Routed layout and whole sign-off run
+   * - Fixed outline, whole sign-off
+     - 2
+     - filled GDS, SIGNOFF PASS
+     - +0.540
+     - 0
+     - +0.045
+     - 0
+     - 0
+     - 5.795
+     - Closure at the fixed outline
