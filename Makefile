@@ -235,16 +235,16 @@ ECO_SCRIPTS := flow/eco_freeze.tcl flow/eco_freeze_edits.tcl rtl/aec_regs.sv
 
 eco-rtl: $(ECO_RTL) $(ECO_BUILD)/design.json
 
-$(ECO_RTL) &: $(RTL) $(ECO_PATCH)
-	@rm -rf $(ECO_BUILD)/rtl
+# The patch also adds the FREEZE runs to the copy of the bench list, which
+# then names the patched RTL.
+$(ECO_RTL) $(ECO_BUILD)/design.json &: $(RTL) design.json $(ECO_PATCH)
+	@rm -rf $(ECO_BUILD)/rtl $(ECO_BUILD)/design.json
 	@mkdir -p $(ECO_BUILD)/rtl
 	@cp $(RTL) $(ECO_BUILD)/rtl/
+	@cp design.json $(ECO_BUILD)/design.json
 	@patch -d $(ECO_BUILD) -p1 --fuzz=0 --no-backup-if-mismatch < $(ECO_PATCH)
-
-$(ECO_BUILD)/design.json: design.json
-	@mkdir -p $(dir $@)
-	@sed 's|"rtl/|"$(ECO_BUILD)/rtl/|' $< > $@
-	@echo "wrote $@"
+	@sed -i 's|"rtl/|"$(ECO_BUILD)/rtl/|' $(ECO_BUILD)/design.json
+	@echo "wrote $(ECO_BUILD)/rtl and $(ECO_BUILD)/design.json"
 
 # Synthesis of the ECO RTL, for its own sign-off and proofs
 eco-synth: $(ECO_NETLIST)

@@ -73,3 +73,16 @@
      .wr_en        (coef_wr_en),
      .wr_index     (coef_wr_index),
      .wr_data      (coef_wr_data),
+--- a/design.json
++++ b/design.json
+@@ -73,7 +73,9 @@
+       "+test=reset_alone",
+       "+test=reset_sweep +verilator+rand+reset+2",
+       "+test=clear",
+-      "+test=late"
++      "+test=late",
++      "+test=freeze",
++      "+test=freeze_reset"
+     ]
+   },
+   "spec": "doc/plan.rst",

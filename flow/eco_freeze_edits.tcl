@@ -3,6 +3,7 @@
 set block [ord::get_db_block]
 set freeze_bit 8
 set adapt_bit 0
+set eco_clock_tolerance 0.05
 set eco_touched_nets {}
 set eco_roles {}
 
@@ -351,18 +352,61 @@ proc nearest_tree_net {net point usable} {
   return $best
 }
 
-proc feeds_registers {net} {
-  foreach iterm [loads $net] {
-    set pin [lindex [get_lib_pins -quiet */[[[$iterm getInst] getMaster] getName]/[[$iterm getMTerm] getName]] 0]
-    if {$pin ne "" && [get_property $pin is_register_clock]} {
-      return 1
-    }
-  }
-  return 0
-}
-
 proc any_net {net} {
   return 1
+}
+
+# A clock net whose loads are all flip-flop clock pins, whose clock arrives
+# within the tolerance of the CTRL flip-flops' own, so that FREEZE is neither
+# gated nor early
+proc like_ctrl_leaf {net} {
+  global ctrl_clock_arrival eco_clock_tolerance
+  set loads [loads $net]
+  if {[llength $loads] == 0} {
+    return 0
+  }
+  foreach iterm $loads {
+    set master [[$iterm getInst] getMaster]
+    set pin [lindex [get_lib_pins -quiet */[$master getName]/[[$iterm getMTerm] getName]] 0]
+    if {$pin eq "" || ![get_property $pin is_register_clock] || [$master getType] ne "CORE"} {
+      return 0
+    }
+  }
+  set pin [get_pins [[[lindex $loads 0] getInst] getName]/[[[lindex $loads 0] getMTerm] getName]]
+  return [expr {abs([get_property $pin arrival_max] - $ctrl_clock_arrival) <= $eco_clock_tolerance}]
+}
+
+# Fan-out registers of a net through logic gates, or "" where the fan-out
+# leaves through a port or past a number of levels
+proc fanout_registers {net levels} {
+  set registers {}
+  set front [list $net]
+  set seen [dict create [$net getName] 1]
+  for {set level 0} {$level <= $levels && [llength $front] > 0} {incr level} {
+    set next {}
+    foreach current $front {
+      if {[llength [$current getBTerms]] > 0} {
+        return ""
+      }
+      foreach iterm [loads $current] {
+        set inst [$iterm getInst]
+        if {[[$inst getMaster] isSequential]} {
+          dict set registers [plain_name $inst] 1
+          continue
+        }
+        set output [output_net $inst]
+        if {$output ne "NULL" && ![dict exists $seen [$output getName]]} {
+          dict set seen [$output getName] 1
+          lappend next $output
+        }
+      }
+    }
+    set front $next
+  }
+  if {[llength $front] > 0} {
+    return ""
+  }
+  return [dict keys $registers]
 }
 
 # Spare cells by cluster, kind and place
@@ -476,9 +520,28 @@ set coefficient_write [[ord::get_db_block] findNet u_coef.coef_write]
 if {$coefficient_write eq "NULL"} {
   error "no net u_coef.coef_write"
 }
-set coefficient_loads [loads $coefficient_write]
 set coefficient_driver [driver $coefficient_write]
-puts "freeze: coefficient write driven by [[$coefficient_driver getInst] getName] with [llength $coefficient_loads] loads"
+puts "freeze: coefficient write driven by [[$coefficient_driver getInst] getName] with [llength [loads $coefficient_write]] loads"
+
+# Keep the gate to the a2 and a3 write enables
+# Synthesis also reads the net for other logic of the unit (the step's busy
+# flag), which must go on while FREEZE is set. A load is gated only when all
+# its fan-out ends at coefficient registers.
+set coefficient_loads {}
+foreach iterm [loads $coefficient_write] {
+  set inst [$iterm getInst]
+  set registers [fanout_registers [output_net $inst] 8]
+  set others [lsearch -all -inline -not -regexp $registers {^u_coef\.coefficient\[}]
+  if {[llength $registers] > 0 && [llength $others] == 0} {
+    lappend coefficient_loads $iterm
+    puts "freeze: coefficient write load [plain_name $inst] feeds [llength $registers] coefficient registers and is gated"
+  } else {
+    puts "freeze: coefficient write load [plain_name $inst] feeds [expr {$registers eq "" ? "a port or deep logic" : [join [lrange $others 0 3] ", "]}] and stays"
+  }
+}
+if {[llength $coefficient_loads] == 0} {
+  error "freeze: no load of u_coef.coef_write feeds the coefficient registers alone"
+}
 
 # Place the FREEZE register beside the CTRL flip-flops
 lassign [centre $adapt_register] adapt_x adapt_y
@@ -496,9 +559,30 @@ connect $select [expr {$write_high ? "A0" : "A1"}] $freeze
 connect $select X $next
 connect $register D $next
 
-# Clock it from the nearest leaf of its own phase, and reset it with CTRL
-set clock [nearest_tree_net [[$adapt_register findITerm CLK] getNet] [centre $register] feeds_registers]
+# Clock it from the CTRL flip-flops' own leaf
+# Where that leaf is at the fanout limit, the nearest leaf of the same tree
+# and phase whose clock arrives with theirs is taken. A gated leaf or an SRAM's
+# early branch would miss CTRL writes or race the read data.
+set ctrl_clock [[$adapt_register findITerm CLK] getNet]
+set ctrl_clock_arrival [get_property [get_pins [plain_name $adapt_register]/CLK] arrival_max]
+if {[llength [loads $ctrl_clock]] < $eco_fanout_limit} {
+  set clock $ctrl_clock
+} else {
+  set clock [nearest_tree_net $ctrl_clock [centre $register] like_ctrl_leaf]
+}
+lassign [tree_root $ctrl_clock] ctrl_root ctrl_inversions
+lassign [tree_root $clock] clock_root clock_inversions
+if {$clock_root ne $ctrl_root || [llength [$clock_root getBTerms]] == 0} {
+  error "freeze: clock [$clock getName] does not come from the port through buffers alone"
+}
 connect $register CLK $clock
+set clock_arrival [get_property [get_pins [plain_name $register]/CLK] arrival_max]
+puts "freeze: clock arrival [format %.3f $clock_arrival] ns on [$clock getName], CTRL [format %.3f $ctrl_clock_arrival] ns on [$ctrl_clock getName]"
+if {abs($clock_arrival - $ctrl_clock_arrival) > $eco_clock_tolerance} {
+  error "freeze: the clock of FREEZE arrives [format %.3f [expr {$clock_arrival - $ctrl_clock_arrival}]] ns from the CTRL clock"
+}
+
+# Reset it with CTRL
 set reset [nearest_tree_net [[$adapt_register findITerm RESET_B] getNet] [centre $register] any_net]
 connect $register RESET_B $reset
 puts "freeze: clock [$clock getName], reset [$reset getName]"

@@ -17,8 +17,8 @@ gds = "$eco/final/rawson_aec.gds"
 start = "$base/final/rawson_aec.def"
 keep = ["ports", "pins", "pin_order", "outline", "placement", "clock_tree", "base_layers"]
 layers = ["TopVia1", "TopMetal1", "TopVia2", "TopMetal2"]
-except = ["spare_*_flop"]
-reason = "the FREEZE register is a spare flip-flop, the one new sink of the clock tree, taken off its tie cells onto the nearest leaf"
+except = ["spare_815_flop", "spare_815_mux", "spare_858_mux", "spare_827_nor", "spare_827_inv"]
+reason = "the spare cells that the FREEZE ECO takes off their tie cells: the register spare_815_flop, the one new sink of the clock tree, on the CTRL flip-flops' leaf or, where that leaf is full, the nearest leaf whose clock arrives within 0.05 ns of theirs; its load select spare_815_mux; the read-back select spare_858_mux; and the write gate spare_827_nor with spare_827_inv"
 
 [[macro]]
 name = "RM_IHPSG13_1P_512x64_c2_bm_bist"
@@ -33,13 +33,6 @@ top = "rawson_aec_tb"
 files = ["tb/rawson_aec_tb.sv", "tb/rawson_aec_stuck_cell.sv"]
 timescale = "1ns/1ps"
 plusargs = ["+test=mbist_fault"]
-
-# FREEZE runs, which the base fails and so leaves out of its list
-[[extra_bench]]
-top = "rawson_aec_tb"
-files = ["tb/rawson_aec_tb.sv"]
-timescale = "1ns/1ps"
-plusargs = ["+test=freeze", "+test=freeze_reset"]
 
 # FREEZE writes landing beside a coefficient step's write cycle, with probes
 # bound into the coefficient unit and the register file
