@@ -28,3 +28,12 @@ mbist-netlist-synth: $(SYNTH_NETLIST)
 # The same run on a copy of the routed netlist with one SRAM bit tied off, where it must fail
 mbist-netlist-fault: $(FINAL_NETLIST)
 	VERIFY_DIR=$(VERIFY_DIR) tools/mbist_fault.sh $(FINAL_NETLIST)
+
+# Memory BIST and scan shift on the routed FREEZE ECO, whose chains are the base's
+.PHONY: mbist-netlist-eco scan-shift-eco
+
+mbist-netlist-eco: $(ECO_FINAL_NETLIST)
+	VERIFY_DIR=$(VERIFY_DIR) MBIST_FOLDER=mbist_eco tools/mbist_netlist.sh $(ECO_FINAL_NETLIST)
+
+scan-shift-eco: $(ECO_FINAL_NETLIST)
+	VERIFY_DIR=$(VERIFY_DIR)/eco tools/scan_shift.sh $(ECO_FINAL_NETLIST) $(ECO_BASE_DIR)/scan_chains.txt
