@@ -102,36 +102,57 @@ $(FINAL_GDS): $(FINAL_DEF) $(call stamp,flow/gds.py flow/fill.py)
 	  || { tail -20 $(FINAL_DIR)/fill.log; exit 1; }
 	@cat $(FINAL_DIR)/fill.log
 
-# Hand-off views: the timing model and parasitics of each corner from a
-# session of its own, the abstract and the netlists with the slow corner, and
-# the constraints of each mode at each corner with the port budgets as numbers
-VIEWS_DIR := $(FLOW_DIR)/views
+# Hand-off views
+# Each layout gets a folder of its own, the base from its repaired database
+# and the ECO from its freeze database. The timing model and parasitics of
+# each corner come from a session of its own, the abstract and the netlists
+# from the slow corner's, and the constraints of each mode at each corner,
+# with the port budgets as numbers, from one more session each.
+# handoff.sha256 then lists every file that chip top receives with its
+# checksum, the filled GDS included. The list does not make the GDS, which
+# could rebuild the layout, so a missing GDS fails it.
 VIEW_CORNERS := slow typical fast
 VIEW_MODES := func shift
+VIEWS_DIR := $(FLOW_DIR)/views
 
-VIEW_LIBS := $(foreach corner,$(VIEW_CORNERS),$(VIEWS_DIR)/rawson_aec_$(corner).lib)
-VIEW_SPEFS := $(foreach corner,$(VIEW_CORNERS),$(VIEWS_DIR)/rawson_aec_$(corner).spef)
-VIEW_SLOW := $(VIEWS_DIR)/rawson_aec.lef $(VIEWS_DIR)/rawson_aec.v $(VIEWS_DIR)/rawson_aec_pg.v
-VIEW_SDCS := $(foreach mode,$(VIEW_MODES),$(foreach corner,$(VIEW_CORNERS),$(VIEWS_DIR)/rawson_aec_$(mode)_$(corner).sdc))
+.PHONY: views-base views-eco readback-base readback-eco
 
-views: $(VIEW_LIBS) $(VIEW_SPEFS) $(VIEW_SLOW) $(VIEW_SDCS)
-
-$(VIEWS_DIR)/rawson_aec_%.lib $(VIEWS_DIR)/rawson_aec_%.spef: $(FLOW_DIR)/11_eco.odb $(call stamp,flow/views.tcl $(FLOW_COMMON))
-	@mkdir -p $(dir $@)
-	@echo "views at the $* corner"
-	@FLOW_DIR=$(FLOW_DIR) VIEW_CORNER=$* $(PNR_RUN) flow/views.tcl > $(VIEWS_DIR)/$*.log 2>&1 \
-	  || { tail -20 $(VIEWS_DIR)/$*.log; exit 1; }
-
-$(VIEW_SLOW): $(VIEWS_DIR)/rawson_aec_slow.lib
-	@test -f $@ || { echo "views: $@ missing after the slow corner"; exit 1; }
-
+# Constraints of one mode: layout, database, folder, mode
 define view_sdc
-$(VIEWS_DIR)/rawson_aec_$(1)_$(2).sdc: $(VIEWS_DIR)/rawson_aec_$(2).lib $(call stamp,constraints/$(1).sdc)
-	@echo "constraints of the $(1) mode at the $(2) corner"
-	@FLOW_DIR=$(FLOW_DIR) VIEW_CORNER=$(2) VIEW_MODE=$(1) $(PNR_RUN) flow/views.tcl > $(VIEWS_DIR)/$(1)_$(2).log 2>&1 \
-	  || { tail -20 $(VIEWS_DIR)/$(1)_$(2).log; exit 1; }
+$(3)/rawson_aec_$(4)_%.sdc: $(3)/rawson_aec_%.lib $(call stamp,constraints/$(4).sdc)
+	@echo "$(1) constraints of the $(4) mode at the $$* corner"
+	@FLOW_DIR=$(FLOW_DIR) VIEW_DB=$(2) VIEWS_DIR=$(3) VIEW_CORNER=$$* VIEW_MODE=$(4) $(PNR_RUN) flow/views.tcl \
+	  > $(3)/$(4)_$$*.log 2>&1 || { tail -20 $(3)/$(4)_$$*.log; exit 1; }
 endef
-$(foreach mode,$(VIEW_MODES),$(foreach corner,$(VIEW_CORNERS),$(eval $(call view_sdc,$(mode),$(corner)))))
+
+# Views of one layout: layout, database, folder, filled GDS
+define layout_views
+VIEW_FILES_$(1) := $(3)/rawson_aec.lef $(3)/rawson_aec.v $(3)/rawson_aec_pg.v \
+  $(foreach corner,$(VIEW_CORNERS),$(3)/rawson_aec_$(corner).lib $(3)/rawson_aec_$(corner).spef) \
+  $(foreach mode,$(VIEW_MODES),$(foreach corner,$(VIEW_CORNERS),$(3)/rawson_aec_$(mode)_$(corner).sdc))
+
+views-$(1): $(3)/handoff.sha256
+
+$(3)/rawson_aec_%.lib $(3)/rawson_aec_%.spef: $(2) $(call stamp,flow/views.tcl $(FLOW_COMMON))
+	@mkdir -p $(3)
+	@echo "$(1) views at the $$* corner"
+	@FLOW_DIR=$(FLOW_DIR) VIEW_DB=$(2) VIEWS_DIR=$(3) VIEW_CORNER=$$* $(PNR_RUN) flow/views.tcl > $(3)/$$*.log 2>&1 \
+	  || { tail -20 $(3)/$$*.log; exit 1; }
+
+$(3)/rawson_aec.lef $(3)/rawson_aec.v $(3)/rawson_aec_pg.v: $(3)/rawson_aec_slow.lib
+	@test -f $$@ || { echo "views: $$@ missing after the slow corner"; exit 1; }
+
+$$(foreach mode,$(VIEW_MODES),$$(eval $$(call view_sdc,$(1),$(2),$(3),$$(mode))))
+
+$(3)/handoff.sha256: $$(VIEW_FILES_$(1)) FORCE
+	@test -f $(4) || { echo "views: no filled GDS at $(4)"; exit 1; }
+	@cd $(3) && sha256sum $$(notdir $$(VIEW_FILES_$(1))) $(shell realpath -m --relative-to=$(3) $(4)) > handoff.sha256
+	@echo "views: $$@ lists $$$$(wc -l < $$@) files of the $(1) layout"
+endef
+
+$(eval $(call layout_views,base,$(FLOW_DIR)/11_eco.odb,$(VIEWS_DIR),$(FINAL_GDS)))
+
+views: views-base views-eco
 
 # Read-back of the hand-off views
 # A top holds the block's abstract and slow timing model and takes the
@@ -140,24 +161,33 @@ $(foreach mode,$(VIEW_MODES),$(foreach corner,$(VIEW_CORNERS),$(eval $(call view
 # functional mode the flat timing ends the max-delay path of rst_n at the
 # test-mode reset bypass mux, whose arc case analysis disables, and the model
 # keeps only the synchronizer's recovery check, so rst_n is reported but not
-# judged.
+# judged. READBACK_SDC=FILE reads another constraints file in place of the
+# handed-off one.
 READBACK_DIR := build/readback
-READBACK_SDC ?= $(VIEWS_DIR)/rawson_aec_func_slow.sdc
-READBACK_ENV = FLOW_DIR=$(FLOW_DIR) VIEWS_DIR=$(VIEWS_DIR) READBACK_DIR=$(READBACK_DIR)
 
-readback:
-	@mkdir -p $(READBACK_DIR)
-	@echo "readback: flat block with the sign-off's constraints"
-	@$(READBACK_ENV) READBACK_LABEL=flat READBACK_SDC=constraints/func.sdc $(PNR_RUN) scripts/readback_flat.tcl \
-	  > $(READBACK_DIR)/flat.log 2>&1 || { tail -20 $(READBACK_DIR)/flat.log; exit 1; }
-	@echo "readback: flat block with $(READBACK_SDC)"
-	@$(READBACK_ENV) READBACK_LABEL=handoff READBACK_SDC=$(READBACK_SDC) $(PNR_RUN) scripts/readback_flat.tcl \
-	  > $(READBACK_DIR)/handoff.log 2>&1 || { tail -20 $(READBACK_DIR)/handoff.log; exit 1; }
-	@echo "readback: top with the abstract and the timing model"
-	@$(READBACK_ENV) READBACK_SDC=$(READBACK_SDC) $(PNR_RUN) scripts/readback_top.tcl \
-	  > $(READBACK_DIR)/top.log 2>&1 || { tail -20 $(READBACK_DIR)/top.log; exit 1; }
-	@$(PYTHON) scripts/readback_compare.py $(READBACK_DIR)/ports_flat.txt $(READBACK_DIR)/ports_handoff.txt \
-	  $(READBACK_DIR)/ports_top.txt --report $(READBACK_DIR)/readback.rpt --model-gap rst_n
+# Read-back of one layout: layout, database, views folder
+define layout_readback
+READBACK_ENV_$(1) := FLOW_DIR=$(FLOW_DIR) READBACK_DB=$(2) VIEWS_DIR=$(3) READBACK_DIR=$(READBACK_DIR)/$(1)
+READBACK_SDC_$(1) := $(or $(READBACK_SDC),$(3)/rawson_aec_func_slow.sdc)
+
+readback-$(1):
+	@mkdir -p $(READBACK_DIR)/$(1)
+	@echo "readback of the $(1) layout: flat block with the sign-off's constraints"
+	@$$(READBACK_ENV_$(1)) READBACK_LABEL=flat READBACK_SDC=constraints/func.sdc $(PNR_RUN) scripts/readback_flat.tcl \
+	  > $(READBACK_DIR)/$(1)/flat.log 2>&1 || { tail -20 $(READBACK_DIR)/$(1)/flat.log; exit 1; }
+	@echo "readback of the $(1) layout: flat block with $$(READBACK_SDC_$(1))"
+	@$$(READBACK_ENV_$(1)) READBACK_LABEL=handoff READBACK_SDC=$$(READBACK_SDC_$(1)) $(PNR_RUN) scripts/readback_flat.tcl \
+	  > $(READBACK_DIR)/$(1)/handoff.log 2>&1 || { tail -20 $(READBACK_DIR)/$(1)/handoff.log; exit 1; }
+	@echo "readback of the $(1) layout: top with the abstract and the timing model"
+	@$$(READBACK_ENV_$(1)) READBACK_SDC=$$(READBACK_SDC_$(1)) $(PNR_RUN) scripts/readback_top.tcl \
+	  > $(READBACK_DIR)/$(1)/top.log 2>&1 || { tail -20 $(READBACK_DIR)/$(1)/top.log; exit 1; }
+	@$(PYTHON) scripts/readback_compare.py $(READBACK_DIR)/$(1)/ports_flat.txt $(READBACK_DIR)/$(1)/ports_handoff.txt \
+	  $(READBACK_DIR)/$(1)/ports_top.txt --report $(READBACK_DIR)/$(1)/readback.rpt --model-gap rst_n
+endef
+
+$(eval $(call layout_readback,base,$(FLOW_DIR)/11_eco.odb,$(VIEWS_DIR)))
+
+readback: readback-base readback-eco
 
 # XOR of the layers below Metal1 between the base and the ECO GDS
 BASE_GDS ?= $(FINAL_GDS)
@@ -282,6 +312,10 @@ $(ECO_GDS): $(ECO_DEF) flow/gds.py flow/fill.py
 	  || { tail -20 $(ECO_FINAL_DIR)/fill.log; exit 1; }
 	@cat $(ECO_FINAL_DIR)/fill.log
 
+# Hand-off views of the ECO and their read-back, beside its layout
+$(eval $(call layout_views,eco,$(ECO_DB),$(ECO_DIR)/views,$(ECO_GDS)))
+$(eval $(call layout_readback,eco,$(ECO_DB),$(ECO_DIR)/views))
+
 include tools/equiv.mk
 include tools/verify.mk
 
@@ -333,6 +367,44 @@ ci:
 ci-summary:
 	@echo "ci: checks listed in signoff/pending: $$(awk '$$2 == "listed" {print $$1}' build/ci/results.txt | tr '\n' ' ')"
 	@echo "$$(awk '$$2 == "pass"' build/ci/results.txt | wc -l) passed, $$(awk '$$2 == "listed"' build/ci/results.txt | wc -l) listed, $$(awk '$$2 == "fail"' build/ci/results.txt | wc -l) failed"
+
+# Sign-off of the base and the FREEZE ECO from a clean checkout
+# Every step runs under its key, so that one failure lets the rest go on and
+# the summary lists it. The two sign-off runs go one after the other to keep
+# their memory within the machine's.
+SIGNOFF_ECO_CONFIG := signoff/rawson_aec_eco.toml
+
+.PHONY: signoff signoff-layouts signoff-eco-checks signoff-runs
+
+signoff:
+	@mkdir -p build
+	@rm -f build/ci/results.txt
+	@date +%s > build/signoff_start.txt
+	-$(MAKE) test
+	-$(MAKE) signoff-layouts
+	-$(MAKE) ci-netlists
+	-$(MAKE) signoff-eco-checks
+	-$(MAKE) signoff-runs
+	@echo "signoff: took $$(( ($$(date +%s) - $$(cat build/signoff_start.txt)) / 60 )) minutes"
+	@$(MAKE) -s ci-summary
+	@! grep -q ' fail$$' build/ci/results.txt
+
+signoff-layouts:
+	$(MAKE) ci-layout
+	$(CHECK) gds $(MAKE) gds
+	$(CHECK) eco_layout $(MAKE) eco-rtl eco-synth eco-layout eco-gds
+
+signoff-eco-checks:
+	-$(CHECK) equiv_eco $(MAKE) equiv-eco
+	-$(CHECK) mbist_eco $(MAKE) mbist-netlist-eco
+	-$(CHECK) scan_shift_eco $(MAKE) scan-shift-eco
+	-$(CHECK) xor $(MAKE) xor
+	-$(CHECK) xor_test $(MAKE) xor-test
+	-$(CHECK) views $(MAKE) views
+
+signoff-runs:
+	-$(CHECK) signoff_base signoff run $(SIGNOFF_CONFIG)
+	-$(CHECK) signoff_eco signoff run $(SIGNOFF_ECO_CONFIG)
 
 # Pictures for the documents, made from the layout by the two scripts below
 figures: $(FLOW_DIR)/placed.png $(FLOW_DIR)/routed.png
