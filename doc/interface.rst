@@ -158,7 +158,8 @@ Registers
      - CTRL
      - read and write
      - 0x0
-     - bit 0 ADAPT_EN, bit 4 CLEAR; bits 1 and 8 reserved (read 0)
+     - bit 0 ADAPT_EN, bit 4 CLEAR, bit 8 FREEZE in the ECO revision;
+       bits 1 and 8 reserved in the base (read 0)
    * - 0x008
      - STATUS
      - read, write 1 to clear bits 2 and 3
@@ -258,9 +259,9 @@ Where requests meet
      - served normally
    * - CTRL write that sets or clears FREEZE and a coefficient step (ECO
        revision)
-     - a step whose write cycle comes after the cycle in which the write lands
-       obeys the new value. A step that writes in that same cycle obeys the
-       old value (see ECO revision)
+     - a step whose write cycle comes strictly after the cycle in which the
+       write lands obeys the new value. A step that writes in that same cycle
+       obeys the old value (see ECO revision)
 
 ECO revision
 ------------
@@ -272,7 +273,13 @@ coefficient step writes, so A2_c and A3_c of every channel hold their values,
 while the weight update and the constraint go on as ADAPT_EN says. APB writes
 of A2_c and A3_c and CTRL.CLEAR act as in the base. FREEZE shares CTRL with
 ADAPT_EN and CLEAR, so every write of CTRL must carry the FREEZE value that
-you want to keep.
+you want to keep. CLEAR reads 1 while a clear is pending, so a
+read-modify-write of CTRL must write bit 4 as 0, or it starts a second clear
+when the first has ended between the read and the write.
+
+The FREEZE flip-flop is a spare cell outside the scan chains. Scan patterns
+cannot set or observe it, and it can take any value during a scan test, so
+assert ``rst_n`` after the test, as for the rest of the core.
 
 FREEZE is not latched at the start of a block, as ADAPT_EN is. It gates each
 coefficient step at the step's write cycle, the one ``clk`` cycle in which the
