@@ -2,7 +2,7 @@
 
 source flow/common.tcl
 set ::clock_tree_built 1
-set views_dir $flow_dir/views
+set views_dir $::env(VIEWS_DIR)
 file mkdir $views_dir
 
 # Read the libraries of one corner
@@ -18,7 +18,8 @@ set corner_libs [dict create \
 foreach lib [dict get $corner_libs $corner] {
   read_liberty $lib
 }
-read_db $flow_dir/11_eco.odb
+set database $::env(VIEW_DB)
+read_db $database
 set block [ord::get_db_block]
 
 # Rename the nets that share a name with an instance, as the final netlist does
@@ -91,7 +92,7 @@ if {[info exists ::env(VIEW_MODE)]} {
   set handoff $views_dir/rawson_aec_${mode}_$corner.sdc
   set output [open $handoff w]
   puts $output "# Rawson-AEC $mode mode, $corner corner"
-  puts $output "# Written by flow/views.tcl (make views) from constraints/$mode.sdc on the routed design."
+  puts $output "# Written by flow/views.tcl (make views) from constraints/$mode.sdc on [file tail $database]."
   puts $output "# Port delays count from the clock port. Each holds its budget and the clock latency"
   puts $output "# of the register nearest the mean arrival at this corner, early and late:"
   foreach pin [dict keys $latency] {

@@ -11,7 +11,7 @@ set label $::env(READBACK_LABEL)
 foreach lib $slow_libs {
   read_liberty $lib
 }
-read_db $flow_dir/11_eco.odb
+read_db $::env(READBACK_DB)
 set block [ord::get_db_block]
 
 # Rename the nets as the views do, so that the parasitics find them
