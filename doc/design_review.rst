@@ -171,23 +171,29 @@ or run has been done and what it showed.
        a CTRL write while that gate is off leaves FREEZE at 0, and an early
        clock risks hold into the read data, which the ECO cannot repair.
      - high
-     - Clock FREEZE from the leaf that clocks the CTRL flip-flops (the
-       ECO stage requires a leaf of the same phase as theirs), and show by a
-       clock-path report that no gate lies before it.
-     - Equivalence of the ECO netlist with the patched RTL, and the ECO's
-       own sign-off timing. Status: the proofs passed on an earlier base
-       only; on this base the ECO was built but not yet proved or signed
-       off.
+     - Clock FREEZE from the leaf of the CTRL flip-flops. That leaf holds
+       the kit's fanout limit of eight, so the ECO stage takes the nearest
+       leaf of the same tree whose loads are all flip-flops and whose clock
+       arrives within 0.05 ns of theirs (0.019 ns on this base), and fails
+       if a gate lies between the port and the leaf.
+     - The stage's clock-path report of the FREEZE register (buffers only,
+       hold slack 0.36 ns at the fast corner), the ECO's sign-off timing,
+       and the FREEZE bench runs on the ECO netlist. Status: the report and
+       the proofs pass; sign-off as in the table of runs.
    * - E3
      - Gating every load of ``coef_write`` also gates any other reader that
        synthesis gave that net, which could stop the coefficient unit's
        state machine and phase B.
      - medium
-     - Gate only the a2 and a3 write enables, after listing the net's loads
-       in the base netlist.
-     - Equivalence with the patched RTL, and a bench run on the ECO netlist
-       with FREEZE and ADAPT_EN set over whole blocks (no OVERRUN or LATE).
-       Status: not run on this base.
+     - Gate only the loads whose fan-out ends at coefficient registers
+       alone. In the base netlist four of the five loads are such, and the
+       fifth sets the next state of the step's busy flag, which stays
+       ungated.
+     - Equivalence of the ECO netlists with the patched RTL, and the FREEZE
+       bench runs on the ECO netlist. Status: the first ECO on this base,
+       which gated all five loads, failed the placed proof (no relation
+       between the registers). With the fix the synthesized, placed and
+       routed proofs pass.
    * - E4
      - A metal-only ECO has no antenna repair by diodes, which would add
        cells and break the XOR below Metal1; the ECO also needs nets (the
@@ -198,8 +204,8 @@ or run has been done and what it showed.
        antenna violation, finds the tapped nets by their function in the
        netlist and checks them by truth tables.
      - The sign-off's antenna check and the XOR on the ECO layout. Status:
-       the stage ran on this base with no antenna violation and its truth
-       table checks passed; the XOR and the sign-off are not run.
+       no antenna violation in the stage, truth tables pass, and the XOR of
+       the 14 layers below Metal1 against the base is empty.
    * - E5
      - Lower findings on the ECO specification: FREEZE is not on a scan
        chain, a read-modify-write of CTRL across the end of a clear starts
@@ -208,5 +214,11 @@ or run has been done and what it showed.
        FREEZE, and the fill after the ECO must be drawn anew on the metal
        layers only.
      - low
-     - To be settled in the specification of the ECO revision.
-     - Not yet done.
+     - The interface specification now names FREEZE in the register table,
+       says "strictly after", asks for CLEAR written as 0 in a
+       read-modify-write, and says that FREEZE is outside the scan chains
+       and that ``rst_n`` follows a scan test. The ECO's fill is drawn on
+       Metal2 and above only. FREEZE stays off the scan chains, since
+       the spare flip-flops have no scan input.
+     - The XOR below Metal1 covers the fill. The scan and read-modify-write
+       points are written rules with no test of their own.
