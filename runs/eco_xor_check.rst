@@ -109,5 +109,14 @@ NWell stays clean because the well of that row runs unbroken from 26.64 to
      - 1, so the target passes
 
 A missing ECO file and a missing kit layer table each ended in exit 2 with
-``cannot read``. The XOR of the real ECO GDS against the base has not been
-run here; it waits for the ECO layout.
+``cannot read``.
+
+On the signed-off base
+----------------------
+
+Both runs were made again on the filled GDS of the signed-off base, which
+holds 14 layers below Metal1 (Recog.diode, with two shapes, is new). The
+XOR against the FREEZE ECO's filled GDS found no layer that differs in
+369 s (see FREEZE ECO on the signed-off base). The damaged copy, with the
+same NAND2 at (32.16, 18.90) um moved east by one site, differs on Activ,
+GatPoly, Cont and pSD as before, in 227 s, and ``make xor-test`` passes.
