@@ -9,11 +9,11 @@ interface specification, and the function and timing inside the block in the
 specification.
 
 Figures that depend on the layout (size, pin positions, feed points, slack,
-latency and drop) are taken from one layout and change with the next one.
-The pin and feed point tables are written from the routed DEF and the power
-grid stage by ``make integration-tables``, and the other figures stand
-together in the section Figures of the current layout with the run that gave
-them.
+latency and drop) are taken from the signed-off base layout and change with
+any later one. The pin and feed point tables are written from its routed DEF
+and its power grid stage by ``make integration-tables``, the drop is derived
+in the section Static drop, and the other figures stand together in the
+section Figures of the current layout with the run that gave them.
 
 Outline and orientation
 -----------------------
@@ -343,19 +343,44 @@ the feed points and nothing else.
 Static drop
 ~~~~~~~~~~~
 
-The chip allows a static drop of 2% of each rail at 1.25 times burst power
-(far-end speech with both stages adapting). Drop is linear in current, so the
-block's limit is 1.6% (19.2 mV) at burst power, which is 2% at 1.25 times.
-The specification gives that whole budget to the block, because it treats
-the block as one level. The drops of the block and of your grid add up, so whatever the
+The chip allows a static drop of 2% of each rail, 24 mV of the 1.2 V nominal
+supply, at 1.25 times burst power (far-end speech with both stages
+adapting). The drops of the block and of your grid add up, so whatever the
 block takes at 1.25 times burst power is what your grid cannot take.
 
-The table in Figures of the current layout gives the block's last measured
-drop of each rail at burst power and at 1.25 times, and the share of the 2%
-that this leaves to your grid. At that measurement the block alone takes
-more than 2% on VDD and leaves your grid nothing there. Until the block's VDD
-drop is brought down, you and the block owner must agree on a split of the
-2% and on a lower limit for the block.
+The block's drop comes from the whole sign-off run of the signed-off base
+(run record Closure at the fixed outline). Its IR check is static, with
+ideal sources at exactly the ten feed points above, and draws the power of
+its power check: 95.65 mW over the burst window of the bench's workload run,
+in the functional mode at the typical corner (1.2 V, 25 C). Note that this
+activity comes from a simulation without cell delays, so glitch power is left
+out. The run measured the drop at burst power only. The figures at 1.25
+times are scaled from it, not measured. With ideal sources the grid is a
+network of resistors, so every drop is proportional to the current, and at
+the same supply 1.25 times the power draws 1.25 times the current. For the
+same reason the sign-off's limit is written as 1.6% at burst power, which is
+2% at 1.25 times.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Rail
+     - Drop at burst power, measured
+     - Drop at 1.25 times, scaled
+     - Left to your grid of the 2%
+   * - VDD
+     - 4.63 mV (0.386%)
+     - 5.79 mV (0.483%)
+     - 18.21 mV (1.517%)
+   * - VSS
+     - 4.67 mV (0.389%)
+     - 5.83 mV (0.486%)
+     - 18.17 mV (1.514%)
+
+The worst drops lie inside the block, on VDD at a clock buffer near
+(1,604, 1,705) um and on VSS at a transform register near (2,215, 952) um.
+Your grid must therefore keep its own drop, from the supply pads to every
+feed point, within the share in the last column at 1.25 times burst power.
 
 Clocks and port budgets
 -----------------------
@@ -528,14 +553,24 @@ every SRAM again, so normal operation never starts on test patterns.
 Views
 -----
 
-``make views`` writes the hand-off views of the routed and repaired design
-into ``build/flow/views``. The timing model and parasitics of each corner are
+``make views`` writes the hand-off views of both layouts, each into a folder
+of its own: those of the base from its routed and repaired database into
+``build/flow/views``, and those of the FREEZE ECO from its database into
+``build/flow_eco/views``. The timing model and parasitics of each corner are
 made in a session of their own, since with several corners loaded the fast
 model would take the slow corner's clock-to-output and hide hold misses at
-the chip top. Like every stage, ``make views`` first rebuilds the layout if
-any of its inputs has changed since, so to write the views of the database as
-it stands, run ``make -o build/flow/11_eco.odb views``. You also receive the
-filled GDS (``build/flow/final``).
+the chip top. Like every stage, ``make views`` first rebuilds a layout if any
+of its inputs has changed since, so to write the views of the databases as
+they stand, run::
+
+    make -o build/flow/11_eco.odb -o build/flow_eco/12_freeze.odb views
+
+``make views-base`` and ``make views-eco`` write one layout's views. Each
+folder ends with ``handoff.sha256``, which lists every file that you receive
+for that layout with its checksum, the filled GDS in ``final`` beside the
+folder included. Check the files that you receive with ``sha256sum -c
+handoff.sha256`` in the views folder. ``make views`` does not make the GDS
+(``make gds``, ``make eco-gds``), and fails if it is missing.
 
 .. list-table::
    :header-rows: 1
@@ -561,8 +596,11 @@ filled GDS (``build/flow/final``).
    * - ``rawson_aec_func_CORNER.sdc``, ``rawson_aec_shift_CORNER.sdc``
      - constraints of the functional and shift modes at each corner, with
        the port budgets as numbers, sourcing no other file
-   * - ``rawson_aec.gds`` (in ``build/flow/final``)
+   * - ``rawson_aec.gds`` (in ``build/flow/final`` and
+       ``build/flow_eco/final``)
      - the filled layout
+   * - ``handoff.sha256``
+     - the checksum of each file above
 
 The timing models leave out the exceptions with ``-to`` or ``-through``,
 which in the functional mode are the bounds between clocks. No port is timed
@@ -572,17 +610,19 @@ is lost.
 Checks on the views
 ~~~~~~~~~~~~~~~~~~~
 
-``make readback`` builds a small top in a fresh session from the technology
-and cell LEF of the kit, the abstract and the slow timing model, places the
-block in it, reads the functional constraints of the slow corner onto the
-top's ports and times every port. It compares each port's setup and hold
-slack with the routed block's own, timed flat with its parasitics and the
-sign-off's constraints, and fails where the handed-off constraints or the
-top read more than 0.05 ns above or 0.25 ns below the flat slack. ``rst_n`` is reported but not judged
-at the top, because in the functional mode the flat timing ends its
-max-delay path at the test-mode reset bypass, which the model cannot hold,
-and the model keeps the synchronizer's recovery check. The last results are in Figures of the current
-layout.
+``make readback`` checks the views of each layout in turn (``make
+readback-base``, ``make readback-eco``). It builds a small top in a fresh
+session from the technology and cell LEF of the kit, the abstract and the
+slow timing model, places the block in it, reads the functional constraints
+of the slow corner onto the top's ports and times every port. It compares
+each port's setup and hold slack with the routed block's own, timed flat
+with its parasitics and the sign-off's constraints, and fails where the
+handed-off constraints or the top read more than 0.05 ns above or 0.25 ns
+below the flat slack. ``rst_n`` is reported but not judged at the top,
+because in the functional mode the flat timing ends its max-delay path at
+the test-mode reset bypass, which the model cannot hold, and the model keeps
+the synchronizer's recovery check. The results of the base are in Figures of
+the current layout.
 
 ``make xor BASE_GDS=... ECO_GDS=...`` compares every layer below Metal1 of two
 filled GDS files, flattened, and fails on any difference. It shows that an
@@ -590,6 +630,9 @@ ECO has changed metal only.
 
 Figures of the current layout
 -----------------------------
+
+These figures come from the signed-off base. The drop of each rail is in the
+section Static drop.
 
 .. list-table::
    :header-rows: 1
@@ -599,28 +642,28 @@ Figures of the current layout
      - Run
    * - clock latency of the register nearest the mean, ``clk``, early to
        late
-     - 2.593 to 2.866 ns slow, 1.667 to 1.842 ns typical, 1.118 to 1.236 ns
+     - 2.690 to 2.973 ns slow, 1.735 to 1.917 ns typical, 1.169 to 1.293 ns
        fast
      - Hand-off views and their read-back
    * - the same for ``pclk``
-     - 0.347 to 0.384 ns slow, 0.223 to 0.247 ns typical, 0.150 to 0.166 ns
+     - 0.350 to 0.387 ns slow, 0.225 to 0.249 ns typical, 0.151 to 0.167 ns
        fast
      - Hand-off views and their read-back
    * - the same for ``tck``
-     - 0.653 to 0.721 ns slow, 0.427 to 0.471 ns typical, 0.297 to 0.328 ns
+     - 0.652 to 0.721 ns slow, 0.430 to 0.475 ns typical, 0.301 to 0.332 ns
        fast
      - Hand-off views and their read-back
    * - port slack at the slow corner, west inputs, setup and hold
-     - +1.751 ns and +0.279 ns
+     - +1.734 ns and +0.325 ns
      - Hand-off views and their read-back
    * - port slack at the slow corner, east outputs, setup and hold
-     - +2.467 ns and +0.400 ns
+     - +2.427 ns and +0.384 ns
      - Hand-off views and their read-back
    * - port slack at the slow corner, APB, setup and hold
-     - +1.317 ns and +0.240 ns
+     - +1.319 ns and +0.238 ns
      - Hand-off views and their read-back
    * - read-back, top against the flat block
-     - inputs within 6 ps, outputs launched by registers 0.031 to 0.219 ns
+     - inputs within 8 ps, outputs launched by registers 0.031 to 0.217 ns
        lower
      - Hand-off views and their read-back
    * - scan chains
@@ -628,21 +671,7 @@ Figures of the current layout
        ``pclk``
      - Hand-off views and their read-back
    * - setup and hold slack at the block's sign-off, every mode and corner
-     - +0.320 ns and +0.041 ns
-     - Routed layout and whole sign-off run
-   * - burst power
-     - 92.5 mW
-     - Routed layout and whole sign-off run
-   * - VDD drop at burst power and at 1.25 times
-     - 20.0 mV (1.668%) and 25.0 mV (2.085%)
-     - Routed layout and whole sign-off run
-   * - VSS drop at burst power and at 1.25 times
-     - 4.12 mV (0.344%) and 5.15 mV (0.429%)
-     - Routed layout and whole sign-off run, from its report
-   * - share of the 2% left to your grid
-     - none on VDD (the block exceeds it by 0.085%), 1.571% (18.9 mV) on VSS
-     - Routed layout and whole sign-off run
+     - +0.540 ns and +0.045 ns
+     - Closure at the fixed outline
 
-The runs are recorded in ``runs/`` under those titles. The sign-off run was
-made on the layout before the one that the views, pins and feed points above
-come from, so its figures will be measured again on the next layout.
+The runs are recorded in ``runs/`` under those titles.
