@@ -1,0 +1,122 @@
+Surviving mutants of the base RTL
+=================================
+
+The sign-off's mutant check of the base RTL left five survivors, three of them
+in the control draw. Each was traced from its RTL line to the ports, then
+applied by hand to a copy of ``rtl/`` and run through all eight runs of the
+design's own bench. None of the five changes an output, a register read or a
+TAP result, so no run was added and ``design.json`` keeps its list. The five
+stay as survivors, and the testbench guide (section Mutants) gives the reason
+for each.
+
+Method
+------
+
+Each hand-mutated copy and an unmutated copy were built with the bench and a
+scratch probe that writes, at every rising ``clk`` edge, every output port of
+``rawson_aec`` (``out_cancel``, ``out_estimate``, ``out_strobe``,
+``apb_rdata``, ``apb_ready``, ``apb_slverr``, ``tdo``, ``tdo_en``,
+``scan_out``) and the mutated register, so that a mutant that is never
+activated would show. The same port trace was also written from the mutant
+check's own mutated netlist (``+signoff_mutant=N``), where mutant 0 of the
+draw, a transform load address bit stuck at 1, differs at the ports from line
+142,720 of the first-blocks run. The scratch files stay under ``build/`` and
+were not committed.
+
+Every run passes on every copy, and the port traces of each mutant equal those
+of the unmutated copy bit for bit, in all eight runs and on both builds.
+
+Survivors
+---------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 46 32
+
+   * - Mutant
+     - Why the ports cannot see it
+     - Seen inside, workload run unless named
+   * - 4, ``latched_a2`` of lane 1 never reset
+     - The sequencer raises ``coef_load`` in the first cycle of A_LOAD0 of
+       every block, with every lane clock on, and only steps after it read
+       ``latched_a2``. Between a reset and that load the register reaches only
+       products whose other operand is zeroed for invalid steps.
+     - 0xffff instead of 0 from the all-ones start until the first block,
+       and the value from before ``rst_n`` kept until the next block in the
+       reset run
+   * - 22, ``phase_b`` stuck at 1 in ``enable_fft``
+     - The transform engine's clock also runs in CLEAR, IDLE and BIST. There
+       the sequencer holds ``fft_start``, ``ld_en``, ``sw_en`` and ``rd_en``
+       low, and it leaves phase B only after every transform, load, write and
+       read has ended. The extra edges reload pipeline and address registers
+       that are loaded again before a reset valid bit lets them act.
+     - 545,885 transform clock edges instead of 434,299
+   * - 102, bit 1 of the BIST element counter inverted in its hold value
+     - The hold value acts in ENABLE, DRAIN, DISABLE and FINISH. ENABLE
+       lasts two cycles, so MARCH still starts at element 0. After MARCH the
+       bit changes only the pattern line in the two cycles after the last
+       check, when no wrapper writes or compares, and IDLE clears the counter.
+     - the BIST pattern line 1 instead of 0 for two cycles after each BIST
+       run (mbist and reset sweep runs)
+   * - 107, ``hold`` loaded with 2 instead of 3 as B_STEP starts a step
+     - B_STEP_WAIT ends only when ``hold`` is 0 and ``step_busy`` is low. The
+       coefficient unit raises ``step_busy`` one cycle after ``step_start``,
+       before ``hold`` runs out from either value, and lowers it only after
+       the step's write, about 37 cycles later.
+     - ``hold`` one lower for three cycles at each of the 28 steps
+   * - 109, the A_INVERSE0 case match of ``read_bank`` held off
+     - A_INVERSE0 writes 0 into ``read_bank``, which A_READ2 has already set
+       to 0, and A_SETTLE and A_FILTER, the only path from A_READ2 to
+       A_INVERSE0, leave it alone.
+     - nothing, ``read_bank`` is the same in every cycle
+
+Mutants 4, 22 and 102 change only state that is reloaded or ignored before it
+can reach a port, and 107 and 109 are redundant in every reachable state. A
+test at the ports cannot catch any of them.
+
+Figures
+-------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Draw
+     - Before, with the extra bench
+     - Before, own bench alone
+     - After
+     - Bar
+   * - all modules
+     - 28 of 30
+     - 26 of 30
+     - 28 of 30
+     - 26 of 30
+   * - control logic
+     - 17 of 20
+     - 17 of 20
+     - 17 of 20
+     - 14 of 20
+
+The After column is the sign-off's design, bench, coverage and mutant checks
+run on the RTL as committed, with every run passing:
+
+.. code-block:: text
+
+   PASS  bench        13 of 13 items passed, 260 s
+   PASS  mutants      2 of 2 items passed, 1113 s
+           note: all: 86.7% by the design's own bench alone, which is what binds at a release
+           note: control: 85.0% by the design's own bench alone, which is what binds at a release
+   mutants_percent=93.333 control_mutants_percent=85
+
+The own bench's count over all modules is at its bar, because mutants 24 (a
+delay-line wrapper's BIST pattern stuck at 1) and 25 (a weight wrapper's BIST
+compare stuck off) are caught only by the fault run of the extra bench. With
+fault-free SRAM models both leave every output unchanged, since the March
+test then passes either way and the clear after BIST rewrites the SRAMs, so
+no run of the own bench can catch them either.
+
+Not checked
+-----------
+
+No proof was run. The trace comparison covers only the stimuli of the eight
+runs, and the reasons above carry the rest. The hand-mutated copies were not
+synthesized, and the fault run of the extra bench was not traced.
