@@ -25,6 +25,15 @@ module rawson_aec_tb;
   localparam logic [31:0] CTRL_CLEAR       = 32'h0000_0010;
   localparam logic [31:0] CTRL_FREEZE      = 32'h0000_0100;
 
+  // CTRL bits that read back as written
+  // The ECO revision's bench list defines FREEZE_REVISION, where bit 8 is
+  // FREEZE; in the base it is reserved and reads 0.
+`ifdef FREEZE_REVISION
+  localparam logic [31:0] CTRL_FIELDS      = CTRL_ADAPT_EN | CTRL_FREEZE;
+`else
+  localparam logic [31:0] CTRL_FIELDS      = CTRL_ADAPT_EN;
+`endif
+
   // STATUS bits
   localparam int READY   = 0;
   localparam int BUSY    = 1;
@@ -1001,7 +1010,7 @@ module rawson_aec_tb;
   // Value that a register reads after a write
   function automatic logic [31:0] read_back(input int i, input logic [31:0] data);
     case (i)
-      0: return data & 32'h0000_0001;
+      0: return data & CTRL_FIELDS;
       1: return data & 32'h0000_0F0F;
       2, 3: return data;
       default: return {{16{data[15]}}, data[15:0]};
@@ -1145,7 +1154,7 @@ module rawson_aec_tb;
     // Fields, reserved bits and sign extension
     note("register fields");
     apb_write_word(ADDR_CTRL, ~CTRL_CLEAR);
-    apb_check(ADDR_CTRL, 32'h1, "CTRL with every bit but CLEAR written, bits 1 and 8 reserved");
+    apb_check(ADDR_CTRL, CTRL_FIELDS, "CTRL with every bit but CLEAR written, reserved bits read 0");
     apb_write_word(ADDR_MU, 32'hFFFF_FFFF);
     apb_check(ADDR_MU, 32'h0000_0F0F, "MU with every bit written");
     apb_write_word(ADDR_DELTA, 32'hA5C3_5A3C);
