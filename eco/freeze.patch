@@ -75,7 +75,15 @@
      .wr_data      (coef_wr_data),
 --- a/design.json
 +++ b/design.json
-@@ -73,7 +73,9 @@
+@@ -56,6 +56,7 @@
+   ],
+   "bench": {
+     "top": "rawson_aec_tb",
++    "defines": ["FREEZE_REVISION"],
+     "files": [
+       "tb/rawson_aec_tb.sv"
+     ],
+@@ -73,7 +74,9 @@
        "+test=reset_alone",
        "+test=reset_sweep +verilator+rand+reset+2",
        "+test=clear",

@@ -30,6 +30,7 @@ name = "RM_IHPSG13_1P_256x32_c2_bm_bist"
 # main bench because its bind reaches inside the design
 [[extra_bench]]
 top = "rawson_aec_tb"
+defines = ["FREEZE_REVISION"]
 files = ["tb/rawson_aec_tb.sv", "tb/rawson_aec_stuck_cell.sv"]
 timescale = "1ns/1ps"
 plusargs = ["+test=mbist_fault"]
@@ -38,6 +39,7 @@ plusargs = ["+test=mbist_fault"]
 # bound into the coefficient unit and the register file
 [[extra_bench]]
 top = "rawson_aec_tb"
+defines = ["FREEZE_REVISION"]
 files = ["tb/rawson_aec_tb.sv", "tb/rawson_aec_step_probe.sv"]
 timescale = "1ns/1ps"
 plusargs = ["+test=freeze_edge"]
