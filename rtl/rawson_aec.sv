@@ -59,6 +59,10 @@ module rawson_aec #(
   );
 
   // Gate the unit clocks
+  // Every gate is also enabled while the core is in reset. A unit behind a
+  // closed gate sees no clock edge, and in RTL simulation its flip-flops keep
+  // their start state through rst_n when the synchronized reset starts low
+  // and so never falls.
   logic             samples_request;
   logic             seq_request;
   logic             enable_samples;
@@ -77,42 +81,42 @@ module rawson_aec #(
 
   aec_clock_gate gate_samples (
     .clk         (clk),
-    .enable      (samples_request | enable_samples),
+    .enable      (samples_request | enable_samples | !core_rst_n),
     .test_enable (scan_en),
     .gated_clk   (samples_clk)
   );
 
   aec_clock_gate gate_seq (
     .clk         (clk),
-    .enable      (seq_request),
+    .enable      (seq_request | !core_rst_n),
     .test_enable (scan_en),
     .gated_clk   (seq_clk)
   );
 
   aec_clock_gate gate_basis (
     .clk         (clk),
-    .enable      (enable_basis),
+    .enable      (enable_basis | !core_rst_n),
     .test_enable (scan_en),
     .gated_clk   (basis_clk)
   );
 
   aec_clock_gate gate_fft (
     .clk         (clk),
-    .enable      (enable_fft),
+    .enable      (enable_fft | !core_rst_n),
     .test_enable (scan_en),
     .gated_clk   (fft_clk)
   );
 
   aec_clock_gate gate_delay (
     .clk         (clk),
-    .enable      (enable_delay),
+    .enable      (enable_delay | !core_rst_n),
     .test_enable (scan_en),
     .gated_clk   (delay_clk)
   );
 
   aec_clock_gate gate_coef (
     .clk         (clk),
-    .enable      (enable_coef | coef_wr_en),
+    .enable      (enable_coef | coef_wr_en | !core_rst_n),
     .test_enable (scan_en),
     .gated_clk   (coef_clk)
   );
@@ -601,7 +605,7 @@ module rawson_aec #(
 
     aec_clock_gate gate_lane (
       .clk         (clk),
-      .enable      (enable_lane[l]),
+      .enable      (enable_lane[l] | !core_rst_n),
       .test_enable (scan_en),
       .gated_clk   (lane_clk)
     );
