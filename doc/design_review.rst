@@ -222,3 +222,18 @@ or run has been done and what it showed.
        the spare flip-flops have no scan input.
      - The XOR below Metal1 covers the fill. The scan and read-modify-write
        points are written rules with no test of their own.
+   * - E6
+     - From a random start with the core reset synchronizer's output low,
+       ``rst_n`` gives no falling edge on the core reset, and a unit behind
+       a closed clock gate gets no clock edge in reset, so RTL simulation
+       keeps its start state. The basis unit's valid pipeline gave a false
+       sample in block 0, and the first_blocks run failed from block 1 on
+       for 5 of 16 seeds (found by the ECO's mutant check, not by a
+       reviewer).
+     - medium
+     - Every unit clock gate is also enabled while the core is in reset
+       (RTL change after freeze).
+     - Bench run ``first_blocks`` with random start, seeds 1 to 16: 5
+       fail on the RTL before the change, none after. The sign-off's
+       mutant check, which runs the bench on the RTL as synthesis reads
+       it.
