@@ -602,6 +602,19 @@ handoff.sha256`` in the views folder. ``make views`` does not make the GDS
    * - ``handoff.sha256``
      - the checksum of each file above
 
+The FREEZE ECO changes metal only. It rewires five spare cells into the
+FREEZE register and its gates, and adds, removes or moves no cell, so its
+views differ from the base's only where the ECO changed. Its abstract has
+the same outline and pins, with the same shapes and antenna figures, and
+differs only in the obstructions on Metal2 to Metal5. Its netlists hold the
+same cells, its SPEF adds the five ECO nets, and its constraints stay within
+0.1 ps of the base's. Its timing models stay within 0.15 ps of the base's,
+apart from the minimum pulse width of ``clk``, which is up to 17 ps longer,
+and the fast output slew table of ``scan_out[5]``, which has another load
+index. The pin and feed point tables above therefore hold for both layouts.
+Both layouts' views were built and read back, and the differences are
+listed in the run record Hand-off views and their read-back.
+
 The timing models leave out the exceptions with ``-to`` or ``-through``,
 which in the functional mode are the bounds between clocks. No port is timed
 against a clock other than that of its own budget, so nothing at the ports
@@ -621,8 +634,8 @@ handed-off constraints or the top read more than 0.05 ns above or 0.25 ns
 below the flat slack. ``rst_n`` is reported but not judged at the top,
 because in the functional mode the flat timing ends its max-delay path at
 the test-mode reset bypass, which the model cannot hold, and the model keeps
-the synchronizer's recovery check. The results of the base are in Figures of
-the current layout.
+the synchronizer's recovery check. Both layouts pass, and the results of the
+base are in Figures of the current layout.
 
 ``make xor BASE_GDS=... ECO_GDS=...`` compares every layer below Metal1 of two
 filled GDS files, flattened, and fails on any difference. It shows that an

@@ -175,3 +175,114 @@ was also read by hand into OpenSTA (``sta``) on the handed-off netlist with
 the kit's Liberty of its corner alone, with no error or warning. A copy of
 the sign-off's functional constraints without its ``source`` line stopped
 with an error at the first budget, as it should.
+
+FREEZE ECO
+----------
+
+The ECO's views were written from ``build/flow_eco/12_freeze.odb`` with
+``make -o build/flow/11_eco.odb -o build/flow_eco/12_freeze.odb views-eco``
+at 4 threads, in 1 min 44 s, and ``make readback-eco`` took 8 s. This is the
+ECO layout whose final DEF and filled GDS have the checksums ``85e2cca8...``
+and ``227d3222...``, and ``handoff.sha256`` lists that GDS. The views
+sessions read the same worst slacks as the base's at every corner, and 4,502
+drivers without parasitics, four fewer than the base.
+
+Each view was compared with the base's by script in a scratch folder:
+
+.. list-table::
+   :header-rows: 1
+
+   * - View
+     - Difference from the base
+   * - abstract
+     - same outline (3,812.16 by 2,392.74 um) and the same 337 pins, each
+       with the same shapes and antenna figures. The obstructions differ on
+       Metal2 to Metal5 only, where the ECO routed.
+   * - netlists
+     - the same 136,248 instances (381,290 with supply pins), no cell added,
+       removed or resized. Ten instances have other connections: the five
+       spares ``spare_815_flop``, ``spare_815_mux``, ``spare_827_inv``,
+       ``spare_827_nor`` and ``spare_858_mux``, the four coefficient write
+       loads in ``u_coef`` that now take ``eco_coef_write``, and the gate of
+       the register read-back in ``u_regs`` (``_0790_``) that now takes
+       ``eco_freeze_read``.
+   * - SPEF
+     - five new nets (``eco_freeze``, ``eco_freeze_next``,
+       ``eco_freeze_read``, ``eco_coef_write``,
+       ``eco_coef_write_inverted``) and one tie net fewer. 44 nets change by
+       more than 1 fF, the largest the FREEZE register's clock leaf
+       (``clknet_leaf_16_clk``, 36.4 to 107.0 fF) and the select of the
+       FREEZE read mux (``u_regs._0358_``, 27.7 to 83.9 fF). Some 2,200
+       more nets change by less than 1 fF.
+   * - timing models
+     - every table within 0.15 ps of the base's, except the minimum pulse
+       width of ``clk`` (7, 10 and 17 ps more at the slow, typical and fast
+       corners), most likely from the heavier clock leaf of the FREEZE
+       register, and the fast
+       output slew of ``scan_out[5]``, whose table has another load index.
+   * - constraints
+     - every port delay within 0.1 ps of the base's. The register named as
+       nearest the mean on ``clk`` is another one at every corner, and at the
+       fast corner on ``pclk`` too, each within 0.1 ps of the base's latency.
+
+At the slow corner the ECO's reference register latencies are 2.6896 to
+2.9727 ns on ``clk``, 0.3503 to 0.3872 ns on ``pclk`` and 0.6524 to 0.7211 ns
+on ``tck``.
+
+Read-back of the ECO
+~~~~~~~~~~~~~~~~~~~~
+
+``make readback-eco`` passed. Every port group's worst slack is within
+1.3 ps of the base's, flat and at the top, and the top against the flat
+block shows the pattern of the base: inputs within 8 ps, outputs launched by
+registers 0.031 to 0.219 ns lower, ``rst_n`` reported but not judged.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Ports
+     - Flat setup, base
+     - Flat setup, ECO
+     - Top setup, ECO
+     - Top against flat, ECO, setup and hold
+   * - ``in_ref``
+     - 2.3684
+     - 2.3671
+     - 2.3739
+     - +0.0069, -0.0076
+   * - ``in_strobe``
+     - 1.7336
+     - 1.7336
+     - 1.7404
+     - +0.0068, -0.0077
+   * - ``out_strobe``
+     - 2.4273
+     - 2.4273
+     - 2.3167
+     - -0.1106, -0.0955
+   * - ``apb_wdata``
+     - 9.9033
+     - 9.9041
+     - 9.9097
+     - +0.0057, -0.0063
+   * - ``scan_out``
+     - 1.0075
+     - 1.0075
+     - 0.8279
+     - -0.2190, -0.2040
+
+The six constraints files of the ECO also read into OpenSTA on its own
+handed-off netlist without error or warning.
+
+Not checked
+-----------
+
+The read-back covers the slow corner and the functional mode only, for both
+layouts. The typical and fast models and constraints were written but not
+read back, so hold at the fast corner through the model is unchecked. The
+abstracts were not routed against at a top, and neither netlist with supply
+pins was compared with its GDS by LVS. The views' SPEF was not compared with
+the sign-off's own extraction, beyond the capacitance scale that both use.
+The ECO's whole sign-off run had not ended when its views were written, so
+if that layout is made again, ``make views-eco readback-eco`` must be run
+again on it.
