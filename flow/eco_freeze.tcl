@@ -13,9 +13,10 @@ foreach inst [$block getInsts] {
   dict set cells_before [$inst getName] [list [[$inst getMaster] getName] [$inst getLocation] [$inst getOrient]]
 }
 
-# Count the base's own wiring faults
+# Count the base's own markers and wiring faults
 # The base may keep a ring of wire that the router could not open, which is
-# no open or short; the ECO must add no fault to it.
+# no open or short but counts as both; the ECO must add none.
+set base_markers [mend_route]
 set base_faults [check_routed_wiring]
 
 # Rewire the spares within an incremental global route
@@ -38,7 +39,7 @@ route_metal_only [list -bottom_routing_layer $detail_bottom_layer -top_routing_l
 set markers [mend_route]
 set faults [check_routed_wiring]
 set antennas [check_antennas]
-puts "freeze: $markers route markers, $faults wiring faults ($base_faults in the base), $antennas antenna violations"
+puts "freeze: $markers route markers and $faults wiring faults ($base_markers and $base_faults in the base), $antennas antenna violations"
 
 # Check that no cell was added, removed, resized or moved
 set changed 0
@@ -53,7 +54,7 @@ foreach inst [$block getInsts] {
   }
 }
 incr changed [expr {[dict size $cells_before] - [llength [$block getInsts]]}]
-if {$changed != 0 || $markers != 0 || $faults > $base_faults || $antennas != 0} {
+if {$changed != 0 || $markers > $base_markers || $faults > $base_faults || $antennas != 0} {
   error "freeze: $changed cells changed, $markers route markers, $faults wiring faults, $antennas antenna violations"
 }
 

@@ -17,8 +17,8 @@ gds = "$eco/final/rawson_aec.gds"
 start = "$base/final/rawson_aec.def"
 keep = ["ports", "pins", "pin_order", "outline", "placement", "clock_tree", "base_layers"]
 layers = ["TopVia1", "TopMetal1", "TopVia2", "TopMetal2"]
-except = ["spare_815_flop", "spare_815_mux", "spare_858_mux", "spare_827_nor", "spare_827_inv"]
-reason = "the spare cells that the FREEZE ECO takes off their tie cells: the register spare_815_flop, the one new sink of the clock tree, on the CTRL flip-flops' leaf or, where that leaf is full, the nearest leaf whose clock arrives within 0.05 ns of theirs; its load select spare_815_mux; the read-back select spare_858_mux; and the write gate spare_827_nor with spare_827_inv"
+except = ["spare_807_flop", "spare_807_mux", "spare_821_mux", "spare_807_nor", "spare_807_inv"]
+reason = "the spare cells that the FREEZE ECO takes off their tie cells: the register spare_807_flop, the one new sink of the clock tree, on the CTRL flip-flops' leaf or, where that leaf is full, the nearest leaf whose clock arrives within 0.05 ns of theirs; its load select spare_807_mux; the read-back select spare_821_mux; and the write gate spare_807_nor with spare_807_inv"
 
 [[macro]]
 name = "RM_IHPSG13_1P_512x64_c2_bm_bist"
