@@ -304,7 +304,9 @@ $(ECO_DEF): $(ECO_DB)
 # of the base.
 eco-gds: $(ECO_GDS)
 
-$(ECO_GDS): $(ECO_DEF) flow/gds.py flow/fill.py
+# The GDS follows the database, since the DEF beside it has no recipe of its
+# own and make would not see it change within one call.
+$(ECO_GDS): $(ECO_DB) flow/gds.py flow/fill.py
 	@echo "GDS merge and fill of the ECO"
 	@$(KLAYOUT) -zz -rd def_file=$(ECO_DEF) -rd out_file=$(ECO_FINAL_DIR)/unfilled.gds -r flow/gds.py > $(ECO_FINAL_DIR)/gds.log 2>&1 \
 	  || { tail -20 $(ECO_FINAL_DIR)/gds.log; exit 1; }
