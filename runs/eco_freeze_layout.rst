@@ -122,3 +122,47 @@ list, which the patch writes into its copy of ``design.json``, since an extra
 bench does not count at a release. The edge run, which binds probes inside
 the coefficient unit and the register file, stays an extra bench, so the
 release run leaves it out.
+
+On the rebuilt base
+-------------------
+
+The base was synthesized and laid out again after the RTL change that
+enables the unit clock gates in reset (see Random start and the gated
+units' reset), and the ECO was made again on it. The rebuilt base keeps
+one ring of Metal1 wire on ``gen_lane[0].u_lane._19026_`` that the router's
+mend could not open. A ring is neither an open nor a short, and it counts
+as one marker and one wiring fault, so the stage now counts both on the
+base before its edits and fails only if the ECO adds to them.
+
+.. code-block:: text
+
+   freeze: coefficient write load u_coef._08151_ feeds u_coef.step_busy$_DFFE_PP0P_ and stays
+   freeze: freeze_register on spare_807_flop at 1864.6 1461.0
+   freeze: clock arrival 5.513 ns on clknet_leaf_45_clk, CTRL 5.511 ns on clknet_leaf_45_clk
+   freeze: read_select on spare_821_mux at 1693.4 1729.3
+   freeze: write_gate on spare_807_nor at 1878.7 1461.0
+   freeze: 1 route markers and 1 wiring faults (1 and 1 in the base), 0 antenna violations
+
+The CTRL flip-flops' own leaf had room on this base, so FREEZE takes it.
+The stage's reports give a worst setup slack of 0.70 ns and hold slack of
+0.05 ns after extraction, and 0.26 ns of hold on the FREEZE register's own
+path at the fast corner.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Check on the ECO of the rebuilt base
+     - Result
+   * - synthesized, placed and routed ECO netlists against the ECO RTL
+     - proved in 60 s, 66 s and 5 s
+   * - memory BIST of all 24 SRAMs through the TAP on the routed ECO netlist
+     - passes, and 192 outputs after it match the model
+   * - scan shift through the 16 chains of the routed ECO netlist
+     - passes
+   * - XOR of the 14 layers below Metal1 against the rebuilt base's GDS
+     - 0 layers differ (267 s)
+
+The first XOR on this base compared the rebuilt base with the ECO GDS of
+the previous base, because one make call rebuilt the ECO database but kept
+the old GDS. It found Activ and GatPoly different over the whole die and
+was stopped. The Makefile now remakes the ECO's GDS from its database.
