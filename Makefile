@@ -318,6 +318,31 @@ $(ECO_GDS): $(ECO_DB) flow/gds.py flow/fill.py
 $(eval $(call layout_views,eco,$(ECO_DB),$(ECO_DIR)/views,$(ECO_GDS)))
 $(eval $(call layout_readback,eco,$(ECO_DB),$(ECO_DIR)/views))
 
+# FREEZE writes beside a coefficient step, on the ECO RTL
+# The run binds probes into the coefficient unit and the register file, so it
+# is built here with the probe file rather than by the sign-off's bench.
+SRAM_MODELS := $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram/verilog
+CELL_MODELS := $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_stdcell/verilog
+FREEZE_EDGE_DIR := $(ECO_BUILD)/freeze_edge
+
+.PHONY: freeze-edge
+
+freeze-edge: $(ECO_RTL)
+	@mkdir -p $(FREEZE_EDGE_DIR)
+	@echo "freeze edge: building the bench on the ECO RTL"
+	@verilator --binary --timing --timescale 1ns/1ps -Wno-fatal -Wno-lint -Wno-style \
+	  -DFUNCTIONAL -DFREEZE_REVISION -MAKEFLAGS "OPT_FAST=-O1" --top-module rawson_aec_tb \
+	  --Mdir $(FREEZE_EDGE_DIR) -o bench \
+	  $(SRAM_MODELS)/RM_IHPSG13_1P_512x64_c2_bm_bist.v $(SRAM_MODELS)/RM_IHPSG13_1P_256x32_c2_bm_bist.v \
+	  $(SRAM_MODELS)/RM_IHPSG13_1P_core_behavioral_bm_bist.v \
+	  $(CELL_MODELS)/sg13g2_udp.v -v $(CELL_MODELS)/sg13g2_stdcell.v \
+	  $(ECO_RTL) tb/rawson_aec_tb.sv tb/rawson_aec_step_probe.sv > $(FREEZE_EDGE_DIR)/build.log 2>&1 \
+	  || { tail -20 $(FREEZE_EDGE_DIR)/build.log; exit 1; }
+	@echo "freeze edge: running +test=freeze_edge"
+	@$(FREEZE_EDGE_DIR)/bench +verilator+seed+1 +test=freeze_edge > $(FREEZE_EDGE_DIR)/run.log 2>&1; \
+	  grep '^bench.*done\|^ERROR\|^BENCH' $(FREEZE_EDGE_DIR)/run.log | tail -4; \
+	  grep -qx 'BENCH PASS' $(FREEZE_EDGE_DIR)/run.log && ! grep -q '^ERROR\|BENCH FAIL\|%Error' $(FREEZE_EDGE_DIR)/run.log
+
 include tools/equiv.mk
 include tools/verify.mk
 
@@ -397,6 +422,7 @@ signoff-layouts:
 	$(CHECK) eco_layout $(MAKE) eco-rtl eco-synth eco-layout eco-gds
 
 signoff-eco-checks:
+	-$(CHECK) freeze_edge $(MAKE) freeze-edge
 	-$(CHECK) equiv_eco $(MAKE) equiv-eco
 	-$(CHECK) mbist_eco $(MAKE) mbist-netlist-eco
 	-$(CHECK) scan_shift_eco $(MAKE) scan-shift-eco

@@ -17,8 +17,8 @@ gds = "$eco/final/rawson_aec.gds"
 start = "$base/final/rawson_aec.def"
 keep = ["ports", "pins", "pin_order", "outline", "placement", "clock_tree", "base_layers"]
 layers = ["TopVia1", "TopMetal1", "TopVia2", "TopMetal2"]
-except = ["spare_807_flop", "spare_807_mux", "spare_821_mux", "spare_807_nor", "spare_807_inv"]
-reason = "the spare cells that the FREEZE ECO takes off their tie cells: the register spare_807_flop, the one new sink of the clock tree, on the CTRL flip-flops' leaf or, where that leaf is full, the nearest leaf whose clock arrives within 0.05 ns of theirs; its load select spare_807_mux; the read-back select spare_821_mux; and the write gate spare_807_nor with spare_807_inv"
+except = ["spare_807_flop"]
+reason = "the FREEZE register is the spare flip-flop spare_807_flop, the one new sink of the clock tree, on the CTRL flip-flops' leaf (or, where that leaf is full, the nearest leaf whose clock arrives within 0.05 ns of theirs); the other spares that the ECO rewires (spare_807_mux, spare_821_mux, spare_807_nor, spare_807_inv) keep their places and are not on the tree, so no kept item changes for them"
 
 [[macro]]
 name = "RM_IHPSG13_1P_512x64_c2_bm_bist"
@@ -35,14 +35,9 @@ files = ["tb/rawson_aec_tb.sv", "tb/rawson_aec_stuck_cell.sv"]
 timescale = "1ns/1ps"
 plusargs = ["+test=mbist_fault"]
 
-# FREEZE writes landing beside a coefficient step's write cycle, with probes
-# bound into the coefficient unit and the register file
-[[extra_bench]]
-top = "rawson_aec_tb"
-defines = ["FREEZE_REVISION"]
-files = ["tb/rawson_aec_tb.sv", "tb/rawson_aec_step_probe.sv"]
-timescale = "1ns/1ps"
-plusargs = ["+test=freeze_edge"]
+# The FREEZE edge run binds probes into the coefficient unit and the
+# register file, which the mutant check's flattened RTL does not have, so it
+# runs by make freeze-edge instead of as an extra bench.
 
 [[mode]]
 name = "func"
