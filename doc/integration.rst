@@ -9,11 +9,15 @@ interface specification, and the function and timing inside the block in the
 specification.
 
 Figures that depend on the layout (size, pin positions, feed points, slack,
-latency and drop) are taken from the signed-off base layout and change with
-any later one. The pin and feed point tables are written from its routed DEF
-and its power grid stage by ``make integration-tables``, the drop is derived
-in the section Static drop, and the other figures stand together in the
-section Figures of the current layout with the run that gave them.
+latency and drop) are taken from the current base layout and change with any
+later one. That layout is not signed off yet. Its release sign-off run passed
+29 checks and failed on the record check alone, because the wire length and
+the count of excepted endpoints moved by more than the record allows when the
+layout was rebuilt (run record Release runs). The pin and feed point tables
+are written from its routed DEF and its power grid stage by ``make
+integration-tables``, the drop is derived in the section Static drop, and the
+other figures stand together in the section Figures of the current layout with
+the run that gave them.
 
 Outline and orientation
 -----------------------
@@ -71,119 +75,119 @@ and east edges.
      - Metal2
      - 1,603.68 to 2,191.20
    * - north
-     - ``tms``
-     - 1
-     - input
+     - ``scan_out``
+     - 16
+     - output
      - Metal2
-     - 1,617.12
-   * - north
-     - ``trst_n``
-     - 1
-     - input
-     - Metal2
-     - 1,626.72
+     - 1,740.96 to 1,756.32
    * - north
      - ``tdi``
      - 1
      - input
      - Metal2
-     - 1,627.68
+     - 1,811.04
+   * - north
+     - ``trst_n``
+     - 1
+     - input
+     - Metal2
+     - 1,812.00
+   * - north
+     - ``tms``
+     - 1
+     - input
+     - Metal2
+     - 1,813.92
    * - north
      - ``tck``
      - 1
      - input
      - Metal2
-     - 1,630.56
-   * - north
-     - ``tdo_en``
-     - 1
-     - output
-     - Metal2
-     - 1,633.44
-   * - north
-     - ``tdo``
-     - 1
-     - output
-     - Metal2
-     - 1,634.40
-   * - north
-     - ``scan_out``
-     - 16
-     - output
-     - Metal2
-     - 1,677.60 to 1,692.00
-   * - north
-     - ``apb_wdata``
-     - 32
-     - input
-     - Metal2
-     - 1,890.72 to 1,960.80
-   * - north
-     - ``apb_rdata``
-     - 32
-     - output
-     - Metal2
-     - 1,891.68 to 1,976.16
+     - 1,814.88
    * - north
      - ``apb_addr``
      - 12
      - input
      - Metal2
-     - 1,893.60 to 2,193.12
+     - 1,826.40 to 2,193.12
    * - north
-     - ``rst_n``
+     - ``tdo_en``
      - 1
+     - output
+     - Metal2
+     - 1,829.28
+   * - north
+     - ``tdo``
+     - 1
+     - output
+     - Metal2
+     - 1,836.96
+   * - north
+     - ``apb_wdata``
+     - 32
      - input
      - Metal2
-     - 1,926.24
+     - 1,837.92 to 1,902.24
    * - north
-     - ``pclk``
-     - 1
-     - input
+     - ``apb_rdata``
+     - 32
+     - output
      - Metal2
-     - 1,932.00
-   * - north
-     - ``test_mode``
-     - 1
-     - input
-     - Metal2
-     - 1,932.96
-   * - north
-     - ``presetn``
-     - 1
-     - input
-     - Metal2
-     - 1,935.84
-   * - north
-     - ``apb_sel``
-     - 1
-     - input
-     - Metal2
-     - 1,936.80
+     - 1,851.36 to 1,918.56
    * - north
      - ``apb_write``
      - 1
      - input
      - Metal2
-     - 1,939.68
+     - 1,864.80
    * - north
-     - ``apb_enable``
+     - ``pclk``
      - 1
      - input
      - Metal2
-     - 1,943.52
+     - 1,869.60
+   * - north
+     - ``presetn``
+     - 1
+     - input
+     - Metal2
+     - 1,872.48
+   * - north
+     - ``test_mode``
+     - 1
+     - input
+     - Metal2
+     - 1,886.88
+   * - north
+     - ``rst_n``
+     - 1
+     - input
+     - Metal2
+     - 1,890.72
+   * - north
+     - ``apb_sel``
+     - 1
+     - input
+     - Metal2
+     - 1,892.64
    * - north
      - ``apb_ready``
      - 1
      - output
      - Metal2
-     - 1,950.24
+     - 1,903.20
+   * - north
+     - ``apb_enable``
+     - 1
+     - input
+     - Metal2
+     - 1,904.16
    * - north
      - ``apb_slverr``
      - 1
      - output
      - Metal2
-     - 1,961.76
+     - 1,907.04
    * - north
      - ``scan_en``
      - 1
@@ -195,37 +199,37 @@ and east edges.
      - 64
      - input
      - Metal3
-     - 1,288.14 to 1,371.30
+     - 1,292.34 to 1,371.30
    * - west
      - ``in_strobe``
      - 1
      - input
      - Metal3
-     - 1,354.50
+     - 1,329.30
    * - west
      - ``in_ref``
      - 16
      - input
      - Metal3
-     - 1,251.18 to 1,270.50
-   * - east
-     - ``out_strobe``
-     - 1
-     - output
-     - Metal3
-     - 1,371.30
-   * - east
-     - ``out_estimate``
-     - 64
-     - output
-     - Metal3
-     - 1,178.10 to 1,370.46
+     - 1,275.54 to 1,295.70
    * - east
      - ``out_cancel``
      - 64
      - output
      - Metal3
-     - 1,192.38 to 1,364.58
+     - 1,122.66 to 1,371.30
+   * - east
+     - ``out_strobe``
+     - 1
+     - output
+     - Metal3
+     - 1,370.46
+   * - east
+     - ``out_estimate``
+     - 64
+     - output
+     - Metal3
+     - 1,101.66 to 1,369.62
 
 .. end pin table
 
@@ -348,10 +352,10 @@ supply, at 1.25 times burst power (far-end speech with both stages
 adapting). The drops of the block and of your grid add up, so whatever the
 block takes at 1.25 times burst power is what your grid cannot take.
 
-The block's drop comes from the whole sign-off run of the signed-off base
-(run record Closure at the fixed outline). Its IR check is static, with
-ideal sources at exactly the ten feed points above, and draws the power of
-its power check: 95.65 mW over the burst window of the bench's workload run,
+The block's drop comes from the release sign-off run of the current base
+(run record Release runs). Its IR check is static, with ideal sources at
+exactly the ten feed points above, and draws the power of its power check:
+94.71 mW over the burst window of the bench's workload run,
 in the functional mode at the typical corner (1.2 V, 25 C). Note that this
 activity comes from a simulation without cell delays, so glitch power is left
 out. The run measured the drop at burst power only. The figures at 1.25
@@ -369,16 +373,16 @@ same reason the sign-off's limit is written as 1.6% at burst power, which is
      - Drop at 1.25 times, scaled
      - Left to your grid of the 2%
    * - VDD
-     - 4.63 mV (0.386%)
-     - 5.79 mV (0.483%)
-     - 18.21 mV (1.517%)
+     - 4.95 mV (0.412%)
+     - 6.19 mV (0.515%)
+     - 17.81 mV (1.485%)
    * - VSS
-     - 4.67 mV (0.389%)
-     - 5.83 mV (0.486%)
-     - 18.17 mV (1.514%)
+     - 4.30 mV (0.358%)
+     - 5.38 mV (0.448%)
+     - 18.62 mV (1.552%)
 
-The worst drops lie inside the block, on VDD at a clock buffer near
-(1,604, 1,705) um and on VSS at a transform register near (2,215, 952) um.
+The worst drops lie inside the block, on VDD at a cell of lane 0 near
+(1,594, 1,417) um and on VSS at a cell near (1,878, 1,338) um.
 Your grid must therefore keep its own drop, from the supply pads to every
 feed point, within the share in the last column at 1.25 times burst power.
 
@@ -560,10 +564,18 @@ of its own: those of the base from its routed and repaired database into
 made in a session of their own, since with several corners loaded the fast
 model would take the slow corner's clock-to-output and hide hold misses at
 the chip top. Like every stage, ``make views`` first rebuilds a layout if any
-of its inputs has changed since, so to write the views of the databases as
-they stand, run::
+of its inputs has changed since. To write the views of the databases as they
+stand, run::
 
-    make -o build/flow/11_eco.odb -o build/flow_eco/12_freeze.odb views
+    make -o build/flow/11_eco.odb -o build/flow_eco/12_freeze.odb \
+      -W build/flow/11_eco.odb -W build/flow_eco/12_freeze.odb views
+
+Note that ``-o`` alone is not enough after a layout has been rebuilt. It
+makes the database count as very old, so views written from an earlier
+layout count as up to date and are kept, while ``handoff.sha256`` is written
+again with the new GDS. ``-W`` makes every view count as older than its
+database, so all are written again. Check with ``make -n`` first that no
+layout stage would run.
 
 ``make views-base`` and ``make views-eco`` write one layout's views. Each
 folder ends with ``handoff.sha256``, which lists every file that you receive
@@ -602,18 +614,16 @@ handoff.sha256`` in the views folder. ``make views`` does not make the GDS
    * - ``handoff.sha256``
      - the checksum of each file above
 
-The FREEZE ECO changes metal only. It rewires five spare cells into the
-FREEZE register and its gates, and adds, removes or moves no cell, so its
-views differ from the base's only where the ECO changed. Its abstract has
-the same outline and pins, with the same shapes and antenna figures, and
-differs only in the obstructions on Metal2 to Metal5. Its netlists hold the
-same cells, its SPEF adds the five ECO nets, and its constraints stay within
-0.1 ps of the base's. Its timing models stay within 0.15 ps of the base's,
-apart from the minimum pulse width of ``clk``, which is up to 17 ps longer,
-and the fast output slew table of ``scan_out[5]``, which has another load
-index. The pin and feed point tables above therefore hold for both layouts.
-Both layouts' views were built and read back, and the differences are
-listed in the run record Hand-off views and their read-back.
+The FREEZE ECO changes metal only. It rewires spare cells into the FREEZE
+register and its gates, and adds, removes or moves no cell, so its views
+differ from the base's only where the ECO changed. Its abstract has the same
+337 pins as the base's, with the same shapes and antenna figures, and its
+netlist holds the same number of cells. Its constraints stay within 0.2 ps
+of the base's, and at the chip top its ports read within 0.3 ps of the
+base's, except the TAP's, within 7 ps. The pin and feed point tables above
+therefore hold for both layouts. Both layouts' views were built and read
+back, and the differences are listed in the run record Hand-off views and
+their read-back.
 
 The timing models leave out the exceptions with ``-to`` or ``-through``,
 which in the functional mode are the bounds between clocks. No port is timed
@@ -644,8 +654,8 @@ ECO has changed metal only.
 Figures of the current layout
 -----------------------------
 
-These figures come from the signed-off base. The drop of each rail is in the
-section Static drop.
+These figures come from the current base, which is not signed off yet. The
+drop of each rail is in the section Static drop.
 
 .. list-table::
    :header-rows: 1
@@ -655,36 +665,37 @@ section Static drop.
      - Run
    * - clock latency of the register nearest the mean, ``clk``, early to
        late
-     - 2.690 to 2.973 ns slow, 1.735 to 1.917 ns typical, 1.169 to 1.293 ns
+     - 2.296 to 2.538 ns slow, 1.501 to 1.659 ns typical, 1.028 to 1.136 ns
        fast
      - Hand-off views and their read-back
    * - the same for ``pclk``
-     - 0.350 to 0.387 ns slow, 0.225 to 0.249 ns typical, 0.151 to 0.167 ns
+     - 0.499 to 0.551 ns slow, 0.314 to 0.347 ns typical, 0.211 to 0.233 ns
        fast
      - Hand-off views and their read-back
    * - the same for ``tck``
-     - 0.652 to 0.721 ns slow, 0.430 to 0.475 ns typical, 0.301 to 0.332 ns
+     - 0.703 to 0.777 ns slow, 0.455 to 0.503 ns typical, 0.317 to 0.350 ns
        fast
      - Hand-off views and their read-back
    * - port slack at the slow corner, west inputs, setup and hold
-     - +1.734 ns and +0.325 ns
+     - +1.290 ns and +0.710 ns
      - Hand-off views and their read-back
    * - port slack at the slow corner, east outputs, setup and hold
-     - +2.427 ns and +0.384 ns
+     - +1.680 ns and +0.284 ns
      - Hand-off views and their read-back
    * - port slack at the slow corner, APB, setup and hold
-     - +1.319 ns and +0.238 ns
+     - +1.312 ns and +0.221 ns
      - Hand-off views and their read-back
    * - read-back, top against the flat block
-     - inputs within 8 ps, outputs launched by registers 0.031 to 0.217 ns
+     - inputs within 11 ps, outputs launched by registers 0.017 to 0.205 ns
        lower
      - Hand-off views and their read-back
    * - scan chains
      - 14 of 1,294 and one of 1,295 flip-flops on ``clk``, one of 83 on
        ``pclk``
      - Hand-off views and their read-back
-   * - setup and hold slack at the block's sign-off, every mode and corner
-     - +0.540 ns and +0.045 ns
-     - Closure at the fixed outline
+   * - setup and hold slack at the release sign-off run, every mode and
+       corner (SIGNOFF FAIL on the record check alone)
+     - +0.656 ns and +0.043 ns
+     - Release runs
 
 The runs are recorded in ``runs/`` under those titles.
