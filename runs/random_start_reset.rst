@@ -66,4 +66,14 @@ change after RTL freeze, made for this failing test, and costs one OR gate at
 each gate's enable.
 
 With the change all 16 seeds pass the first_blocks run, and the 13 bench runs
-pass. What followed on the layout is in the table of runs.
+pass, and the mutant check of the base RTL catches 28 of 30 and 17 of 20 as
+before.
+
+The rebuilt base took 13 minutes from synthesis to the filled GDS (104,574
+cells). The router left no marker and no antenna violation, the post-route
+repair ended at +0.70 ns setup and +0.05 ns hold on its own extraction, and
+one ring of Metal1 wire stays on one net (see FREEZE ECO on the signed-off
+base). The 13 own layout and netlist checks of ``make ci`` (floorplan,
+spares, decap, slack, early sign-off, equivalence, four-state, scan shift
+and memory BIST with its fault run) pass on it. Its release run is in
+Release runs.

@@ -211,3 +211,33 @@ more wires than free tracks after it. Area is the placed cell and macro area.
      - 0
      - 5.795
      - Closure at the fixed outline
+   * - Release run of that layout (commit 2385fec)
+     - 2
+     - release run, SIGNOFF PASS
+     - +0.540
+     - 0
+     - +0.045
+     - 0
+     - 0 (main rules)
+     - 5.795
+     - Release runs
+   * - Unit clock gates enabled in reset, rebuilt base
+     - 2
+     - filled GDS, release run fails on the record alone
+     - +0.656
+     - 0
+     - +0.043
+     - 6 edges in the global route's report
+     - 0 (main rules), one Metal1 ring
+     - 5.783
+     - Random start and the gated units' reset; Release runs
+   * - FREEZE ECO on the rebuilt base
+     - 2
+     - metal-only ECO, filled GDS, whole run failed on its configuration (frozen, mutants), routing and DRC not ended
+     - +0.656
+     - 0
+     - +0.043
+     -
+     - not ended
+     - 5.783
+     - FREEZE ECO on the signed-off base; Release runs

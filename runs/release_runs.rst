@@ -1,0 +1,137 @@
+Release runs
+============
+
+``signoff run --release`` runs every check at the release bars and allows
+nothing on the pending list. Above 10,000 cells it leaves out the kit's
+extra DRC rule sets, which the whole runs include, and it counts only the
+design's own bench for mutants, not the extra benches. Each run below was
+made from a clean checkout of the named commit, with the layout's final
+DEF, netlist and GDS and the synthesized netlist copied in.
+
+Base at the fixed outline, commit 2385fec
+-----------------------------------------
+
+The layout that passed its whole sign-off run (Closure at the fixed outline)
+passed its release run too:
+
+.. code-block:: text
+
+   PASS  mutants      2 of 2 items passed, 998 s
+   PASS  drc          3 of 3 items passed
+   PASS  record       19 of 19 items passed, 0 s
+   SIGNOFF PASS rawson_aec: 30 passed; not applicable: frozen, rebuilt, levels, faults
+
+It took 4,488 s. The mutant check caught 26 of 30 mutants by the design's own
+bench, exactly the release bar, and 17 of 20 in control logic (bar 14). The
+two mutants that only the stuck-cell extra bench catches (BIST pattern and
+check bits of an SRAM wrapper) survive at a release, and the five others
+are explained in Surviving mutants of the base RTL.
+
+This layout is superseded, since the RTL change of the next section was
+synthesized and laid out anew.
+
+Rebuilt base, commit 085758e
+----------------------------
+
+After the RTL change of Random start and the gated units' reset, the base
+was synthesized and laid out again, and its release run passed every check
+but the record:
+
+.. code-block:: text
+
+   PASS  slack        39 of 39 items passed, 501 s
+   PASS  ir           2 of 2 items passed, 2527 s
+   PASS  lvs          11 of 11 items passed, 2662 s
+   PASS  drc          3 of 3 items passed, 4244 s
+   FAIL  record       17 of 19 items passed, 0 s
+           fail excepted_endpoints: 5316, recorded as 5252 (within 0.02)
+           fail wire_length_um: 9.674e+06, recorded as 1.0095e+07 (within 2.02e+05)
+   SIGNOFF FAIL rawson_aec (not signed off): 29 passed; failed: record
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Recorded (fixed outline)
+     - Rebuilt base
+   * - setup slack, slow corner
+     - +0.540 ns
+     - +0.656 ns
+   * - hold slack, fast corner
+     - +0.045 ns
+     - +0.043 ns
+   * - power in the burst window
+     - 95.65 mW
+     - 94.71 mW
+   * - static IR drop, worst rail
+     - 4.67 mV (0.389%)
+     - 4.95 mV (0.412%)
+   * - clock slew at register pins, typical corner
+     - 71.4 ps
+     - 68.4 ps
+   * - wire length
+     - 10.095 m
+     - 9.674 m (4.2% less)
+   * - excepted endpoints
+     - 5,252
+     - 5,316
+   * - synthesized cells by the sign-off's count
+     - 104,462
+     - 104,574
+
+The record holds the figures of the earlier layout, and a release run
+compares, it does not record. The new placement shortened the wires by
+4.2%, over the 2% that the record allows. The 64 new excepted endpoints were
+not itemized here. A whole run with ``--record`` on this layout must renew
+the record before its release run can pass, and it also runs the extra DRC
+rules that the release leaves out. Neither was run in this session, so the
+rebuilt base is not signed off.
+
+FREEZE ECO
+----------
+
+The ECO's configuration has no record of its own yet, and a release run
+refuses to start without one:
+
+.. code-block:: text
+
+   SIGNOFF ERROR: CI and releases compare figures with the record; write it in a run of your own
+
+So a whole run with ``--record`` came first, from a clean checkout of commit
+5d63638 with the ECO of the rebuilt base. Two of its checks failed on the
+configuration, not on the layout:
+
+.. code-block:: text
+
+   ERROR mutants      0 of 1 items passed, 245 s
+           error run: with no mutant on, run test=freeze_edge of rawson_aec_tb does not pass on the
+           RTL as Yosys reads it: BENCH FAIL, after: ERROR 4237.1 ns: 0 of 2 step probes bound
+   FAIL  frozen       11 of 12 items passed, 1005 s
+           fail listed: 4 frozen.except names that match no change: spare_807_mux, spare_821_mux,
+           spare_807_nor, spare_807_inv
+
+The edge run binds probes into the coefficient unit and the register file,
+which the mutant check's flattened RTL lacks, so it now runs by ``make
+freeze-edge`` on the ECO RTL (it passes, and fails with 7 errors on a copy
+whose coefficient write ignores FREEZE). The frozen table now excepts only
+the FREEZE flip-flop, the one change to a kept item (the clock tree). A run
+of these two checks alone with the corrected configuration passed:
+
+.. code-block:: text
+
+   PASS  frozen       12 of 12 items passed, 374 s
+           note: clock_tree: frozen.except allows 1 changes
+   PASS  mutants      2 of 2 items passed, 600 s
+           note: all: 86.7% by the design's own bench alone, which is what binds at a release
+           note: control: 85.0% by the design's own bench alone, which is what binds at a release
+
+Every other check of that run that had ended when this record was written
+passed: lock, design, size, structure, bench (15 runs), crossings,
+placement, parasitics, electrical, slack (+0.656 ns setup at the slow
+corner, +0.043 ns hold at the fast corner), corners, coverage, antenna,
+gatesim, grid, constrained, clocks, exceptions, sdc, macros, power, equiv,
+ir (4.95 mV on VDD, 4.30 mV on VSS), rtl and lvs. Its routing and DRC checks
+were still running.
+
+The whole run must be repeated with the corrected configuration, with
+``--record``, before the ECO's release run.
