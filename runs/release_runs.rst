@@ -130,8 +130,9 @@ passed: lock, design, size, structure, bench (15 runs), crossings,
 placement, parasitics, electrical, slack (+0.656 ns setup at the slow
 corner, +0.043 ns hold at the fast corner), corners, coverage, antenna,
 gatesim, grid, constrained, clocks, exceptions, sdc, macros, power, equiv,
-ir (4.95 mV on VDD, 4.30 mV on VSS), rtl and lvs. Its routing and DRC checks
-were still running.
+ir (4.95 mV on VDD, 4.30 mV on VSS), rtl, lvs and routing (6 of 6 items,
+4,668 s). Its DRC check, which includes the extra rule sets, was still
+running.
 
 The whole run must be repeated with the corrected configuration, with
 ``--record``, before the ECO's release run.

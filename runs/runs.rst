@@ -233,7 +233,7 @@ more wires than free tracks after it. Area is the placed cell and macro area.
      - Random start and the gated units' reset; Release runs
    * - FREEZE ECO on the rebuilt base
      - 2
-     - metal-only ECO, filled GDS, whole run failed on its configuration (frozen, mutants), routing and DRC not ended
+     - metal-only ECO, filled GDS, whole run failed on its configuration (frozen, mutants), routing passed, DRC not ended
      - +0.656
      - 0
      - +0.043
