@@ -267,7 +267,7 @@ eco-rtl: $(ECO_RTL) $(ECO_BUILD)/design.json
 
 # The patch also adds the FREEZE runs to the copy of the bench list, which
 # then names the patched RTL.
-$(ECO_RTL) $(ECO_BUILD)/design.json &: $(RTL) design.json $(ECO_PATCH)
+$(ECO_RTL) $(ECO_BUILD)/design.json &: $(call stamp,$(RTL) design.json $(ECO_PATCH))
 	@rm -rf $(ECO_BUILD)/rtl $(ECO_BUILD)/design.json
 	@mkdir -p $(ECO_BUILD)/rtl
 	@cp $(RTL) $(ECO_BUILD)/rtl/
@@ -279,7 +279,7 @@ $(ECO_RTL) $(ECO_BUILD)/design.json &: $(RTL) design.json $(ECO_PATCH)
 # Synthesis of the ECO RTL, for its own sign-off and proofs
 eco-synth: $(ECO_NETLIST)
 
-$(ECO_NETLIST): $(ECO_RTL) tools/synth.tcl flow/settings.tcl constraints/func.sdc
+$(ECO_NETLIST): $(ECO_RTL) $(call stamp,tools/synth.tcl flow/settings.tcl constraints/func.sdc) $(STAMPS)/lanes
 	@mkdir -p $(dir $@)
 	@echo "synthesis of the ECO RTL at LANES=$(LANES)"
 	@$(SYNTH_RUN) $(ECO_BUILD)/synth $(LANES) $(ECO_RTL) > $(ECO_BUILD)/synth/synth.log 2>&1 \
@@ -290,7 +290,7 @@ $(ECO_NETLIST): $(ECO_RTL) tools/synth.tcl flow/settings.tcl constraints/func.sd
 # netlist beside it
 eco-layout: $(ECO_DEF)
 
-$(ECO_DB): $(ECO_BASE_DIR)/11_eco.odb $(ECO_SCRIPTS) $(FLOW_COMMON)
+$(ECO_DB): $(call stamp,$(ECO_BASE_DIR)/11_eco.odb $(ECO_SCRIPTS) $(FLOW_COMMON))
 	@mkdir -p $(ECO_DIR)
 	@echo "freeze ECO on $(ECO_BASE_DIR)/11_eco.odb"
 	@FLOW_DIR=$(ECO_BASE_DIR) ECO_DIR=$(ECO_DIR) $(PNR_RUN) flow/eco_freeze.tcl > $(ECO_DIR)/12_freeze.log 2>&1 \
@@ -306,7 +306,7 @@ eco-gds: $(ECO_GDS)
 
 # The GDS follows the database, since the DEF beside it has no recipe of its
 # own and make would not see it change within one call.
-$(ECO_GDS): $(ECO_DB) flow/gds.py flow/fill.py
+$(ECO_GDS): $(ECO_DB) $(call stamp,flow/gds.py flow/fill.py)
 	@echo "GDS merge and fill of the ECO"
 	@$(KLAYOUT) -zz -rd def_file=$(ECO_DEF) -rd out_file=$(ECO_FINAL_DIR)/unfilled.gds -r flow/gds.py > $(ECO_FINAL_DIR)/gds.log 2>&1 \
 	  || { tail -20 $(ECO_FINAL_DIR)/gds.log; exit 1; }
