@@ -10,10 +10,9 @@ specification.
 
 Figures that depend on the layout (size, pin positions, feed points, slack,
 latency and drop) are taken from the current base layout and change with any
-later one. That layout is not signed off yet. Its release sign-off run passed
-29 checks and failed on the record check alone, because the wire length and
-the count of excepted endpoints moved by more than the record allows when the
-layout was rebuilt (run record Release runs). The pin and feed point tables
+later one. That layout, and the FREEZE ECO on it, are signed off: each
+passed its release sign-off run (SIGNOFF PASS, run record Release runs,
+section Rebuilt layouts: records and release runs). The pin and feed point tables
 are written from its routed DEF and its power grid stage by ``make
 integration-tables``, the drop is derived in the section Static drop, and the
 other figures stand together in the section Figures of the current layout with
@@ -654,8 +653,8 @@ ECO has changed metal only.
 Figures of the current layout
 -----------------------------
 
-These figures come from the current base, which is not signed off yet. The
-drop of each rail is in the section Static drop.
+These figures come from the current base, which its release run signed
+off. The drop of each rail is in the section Static drop.
 
 .. list-table::
    :header-rows: 1
@@ -694,7 +693,7 @@ drop of each rail is in the section Static drop.
        ``pclk``
      - Hand-off views and their read-back
    * - setup and hold slack at the release sign-off run, every mode and
-       corner (SIGNOFF FAIL on the record check alone)
+       corner (SIGNOFF PASS)
      - +0.656 ns and +0.043 ns
      - Release runs
 

@@ -136,3 +136,103 @@ running.
 
 The whole run must be repeated with the corrected configuration, with
 ``--record``, before the ECO's release run.
+
+Rebuilt layouts: records and release runs, commit e13f8ac
+----------------------------------------------------------
+
+Both layouts were made again from the committed files on a new machine:
+``make gds`` for the base (synthesis to filled GDS in 9 minutes), then
+``make eco-rtl eco-synth eco-layout eco-gds`` for the ECO (6 minutes). The
+base's final DEF has the same MD5 (e5b2accb...) as the layout of commit
+085758e, so the flow repeats exactly at its fixed thread count. The own
+checks (``make test ci-layout ci-netlists signoff-eco-checks``, 21 keys)
+then all passed on these layouts in 18 minutes: model, place_slack, route,
+floorplan, spares, spares_routed, decap, early, equiv_synth, equiv_place,
+four_state, scan_shift, mbist_netlist, mbist_fault, freeze_edge, equiv_eco,
+mbist_eco, scan_shift_eco, xor, xor_test and views.
+
+Record
+~~~~~~
+
+A run with ``--record`` and ``--only`` renews the figures of the checks it
+runs. One run for each configuration, side by side, ran the checks that
+give the recorded figures (``--only bench,size,layout,timing``): 17 checks
+passed in each, SIGNOFF PARTIAL, as a run with ``--only`` always ends, and
+the routing check took 3,216 s. Commit e13f8ac holds the rows they wrote:
+the base's now read 9.674 m of wire and 5,316 excepted endpoints, and the
+ECO's (``rawson_aec-eco``) are new, with 5,322 excepted endpoints and
+90,488 timed endpoints against the base's 5,316 and 90,484, the FREEZE
+flip-flop and its gated write paths. These runs left out the checks that
+give no recorded figure (lock, design, coverage, mutants, gatesim, equiv,
+rtl, structure, crossings, frozen, drc, lvs, goals); the release runs below
+ran all of them.
+
+Base
+~~~~
+
+The release run, from a clean checkout of e13f8ac with the final DEF,
+netlist and GDS and the synthesized netlist copied in, passed every check:
+
+.. code-block:: text
+
+   PASS  mutants      2 of 2 items passed, 726 s
+   PASS  ir           2 of 2 items passed, 1650 s
+   PASS  lvs          11 of 11 items passed, 1887 s
+   PASS  drc          3 of 3 items passed, 2881 s
+           note: the kit's extra rules were not run: this is a release of over 10,000 cells
+   PASS  routing      6 of 6 items passed, 3093 s
+   PASS  record       19 of 19 items passed, 0 s
+   SIGNOFF PASS rawson_aec: 30 passed; not applicable: frozen, rebuilt, levels, faults
+
+It took 3,403 s, and its memory peaked at about 41 GB of the 47 GB, 20 to
+35 minutes in, where the LVS, DRC, IR and routing checks overlap. Setup
+slack is +0.656 ns at the slow corner and hold slack +0.043 ns at the fast
+corner; power in the burst window 94.71 mW; static IR drop 4.95 mV
+(0.412%) on the worst rail; clock skew 0.286 ns and port skew 0.196 ns;
+clock slew at the register pins 68.4 ps; 0 router violations and 1,041,543
+vias. The mutant check caught 26 of 30 by the design's own bench, the
+release bar, and 17 of 20 in control logic (bar 14), with the survivors of
+Surviving mutants of the base RTL.
+
+FREEZE ECO
+~~~~~~~~~~
+
+The ECO's release run, from a clean checkout of e13f8ac with the ECO RTL,
+bench list and synthesized netlist, the ECO's final DEF, netlist and GDS and
+the base's final DEF copied in, passed every check:
+
+.. code-block:: text
+
+   PASS  mutants      2 of 2 items passed, 544 s
+   PASS  gatesim      20 of 20 items passed, 566 s
+   PASS  frozen       12 of 12 items passed, 631 s
+           note: clock_tree: frozen.except allows 1 changes
+   PASS  lvs          11 of 11 items passed, 1895 s
+   PASS  drc          3 of 3 items passed, 3013 s
+           note: the kit's extra rules were not run: this is a release of over 10,000 cells
+   PASS  routing      6 of 6 items passed, 3172 s
+   PASS  record       19 of 19 items passed, 0 s
+   SIGNOFF PASS rawson_aec-eco: 31 passed; not applicable: rebuilt, levels, faults
+
+It took 3,358 s. Setup slack is +0.656 ns and hold slack +0.043 ns, as on
+the base; power 94.72 mW; static IR drop 4.95 mV (0.412%); clock skew
+0.286 ns; clock slew at the register pins 71.1 ps; 0 router violations and
+1,041,594 vias, 51 more than the base. The mutant check caught 26 of 30 by
+the ECO's own bench (its bench list holds the FREEZE runs) and 17 of 20 in
+control logic, with the base's survivors. The FREEZE edge run, which binds
+probes into the RTL, is not part of the sign-off; ``make freeze-edge``
+passed on these layouts' ECO RTL.
+
+Neither release ran the kit's extra DRC rule sets, which a release leaves
+out above 10,000 cells. The fixed-outline base passed them in its whole
+run; on the rebuilt layouts they are run by ``--only drc`` outside a
+release, recorded below.
+
+Extra DRC rule sets
+~~~~~~~~~~~~~~~~~~~
+
+``signoff run signoff/rawson_aec.toml --only drc``, outside a release, runs
+the kit's DRC deck with its extra rule sets. It was started on the base's
+filled GDS of commit e13f8ac after both release runs; this record is
+written before it ended, so its result is not yet known. It held about
+30 GB of memory at first. The ECO's GDS has not been run with them.

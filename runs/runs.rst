@@ -241,3 +241,23 @@ more wires than free tracks after it. Area is the placed cell and macro area.
      - not ended
      - 5.783
      - FREEZE ECO on the signed-off base; Release runs
+   * - Rebuilt base, record renewed and release run (commit e13f8ac)
+     - 2
+     - filled GDS, release run SIGNOFF PASS
+     - +0.656
+     - 0
+     - +0.043
+     - 6 edges in the global route's report
+     - 0 (main rules), one Metal1 ring
+     - 5.783
+     - Release runs
+   * - FREEZE ECO of the rebuilt base, record written and release run (commit e13f8ac)
+     - 2
+     - metal-only ECO, filled GDS, release run SIGNOFF PASS
+     - +0.656
+     - 0
+     - +0.043
+     -
+     - 0 (main rules), the base's Metal1 ring
+     - 5.783
+     - Release runs
