@@ -82,8 +82,11 @@ or run has been done and what it showed.
        and A_BIST_* pin among them, with 1,910 hold cells (1,371 buffers and
        539 delay cells) against the 3,000 budgeted. The SRAM clock pins lead
        their registers by 0.767 to 1.303 ns at the slow corner, 23 of 24
-       within 0.3 ns of the aim. Channel 0's weight SRAM 0, at 1.303 ns, is
-       still open.
+       within 0.3 ns of the aim. On the rebuilt base of the release run at
+       commit e13f8ac, ``make clock-report-routed`` gives leads of 0.877 to
+       1.184 ns (mean 0.968 ns) at the slow corner, all 24 within 0.3 ns
+       of the aim, and that release run meets hold in both modes at every
+       corner (+0.043 ns).
    * - R7
      - The last write-backs of an update pass met the first reads of the
        constraint pass on the same SRAM.
@@ -120,7 +123,9 @@ or run has been done and what it showed.
        the window is 92.5 mW. VSS passes, but VDD drops 20.0 mV (1.668%)
        against 19.2 mV on the row of cells in front of the pins of lane 1's
        weight SRAMs 2 and 3, whose rail vias the floorplan removes so that
-       the router can reach the pins. The drop is open.
+       the router can reach the pins. That drop was closed on later layouts:
+       the release run of the rebuilt base at commit e13f8ac gives 94.71 mW
+       in the window and 4.95 mV (0.412%) on the worst rail.
    * - S1
      - BIST overwrote all 24 SRAMs, a strobe could arrive during the test,
        and normal operation resumed on March patterns as weights, delay
@@ -162,9 +167,11 @@ or run has been done and what it showed.
        coefficient away from its written value as the model does, and two
        blocks with bit 1 alone hold every coefficient. Status: passes on the
        RTL, and fails on the read-back and the held coefficients against
-       the RTL before the change. The ECO's FREEZE runs, which must fail on
-       the base and pass on the ECO netlist, are not yet run on an ECO
-       netlist.
+       the RTL before the change. The ECO's FREEZE runs, in the ECO's bench
+       list, passed on the ECO RTL and, in the gate-level check of the
+       ECO's release run at commit e13f8ac, on its synthesized and final
+       netlists. On the base RTL all three fail (run record FREEZE runs on
+       the base RTL); on the base's netlists they were not run.
    * - E2
      - The ECO's FREEZE flop takes its clock from the nearest leaf of the
        clk tree, which can be a unit's gated leaf or an SRAM's early branch:
