@@ -232,7 +232,17 @@ Extra DRC rule sets
 ~~~~~~~~~~~~~~~~~~~
 
 ``signoff run signoff/rawson_aec.toml --only drc``, outside a release, runs
-the kit's DRC deck with its extra rule sets. It was started on the base's
-filled GDS of commit e13f8ac after both release runs; this record is
-written before it ended, so its result is not yet known. It held about
-30 GB of memory at first. The ECO's GDS has not been run with them.
+the kit's DRC deck with its extra rule sets. On the base's filled GDS of
+commit e13f8ac, after both release runs, it passed:
+
+.. code-block:: text
+
+   PASS  drc          3 of 3 items passed, 5497 s
+           note: black boxes, not checked inside: RM_IHPSG13_1P_256x32_c2_bm_bist, RM_IHPSG13_1P_512x64_c2_bm_bist (the kit's)
+   SIGNOFF PARTIAL rawson_aec (not signed off): 1 passed; not run: lock, design, ...
+
+The deck item reads: ran 862 KLayout rules, density (the release ran 590).
+The six extra rule sets ran one core each, the longest for 82 minutes, and
+the run held up to about 30 GB of memory. The ECO's GDS has not been run
+with the extra rule sets: its whole run, which includes them, is still
+open (signoff/pending, ``signoff_eco``).
