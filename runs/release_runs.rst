@@ -243,6 +243,112 @@ commit e13f8ac, after both release runs, it passed:
 
 The deck item reads: ran 862 KLayout rules, density (the release ran 590).
 The six extra rule sets ran one core each, the longest for 82 minutes, and
-the run held up to about 30 GB of memory. The ECO's GDS has not been run
-with the extra rule sets: its whole run, which includes them, is still
-open (signoff/pending, ``signoff_eco``).
+the run held up to about 30 GB of memory. The ECO's GDS was not run with
+the extra rule sets at that commit; its whole run in the next section ran
+them and passed.
+
+``make signoff`` from a clean checkout, commit 0dd306f
+-------------------------------------------------------
+
+``make signoff`` ran in one call on a fresh clone of commit 0dd306f, on a
+new machine of 15 cores and 47 GB with 16 GB of swap added, with the build
+folder inside the clone and nothing copied in. It ran the model's tests,
+both layouts with their filled GDS (the base, then the ECO's synthesis,
+spare-cell and metal stage and GDS), the 23 own checks, and the whole
+sign-off runs of the base and the ECO, one after the other. The layouts and
+the own checks took 34 minutes; every own check passed: model, place_slack,
+route, floorplan, spares, spares_routed, decap, early, gds, eco_layout,
+equiv_synth, equiv_place, four_state, scan_shift, mbist_netlist,
+mbist_fault, freeze_edge, equiv_eco, mbist_eco, scan_shift_eco, xor,
+xor_test and views. The base's final DEF has the MD5 checksum
+``e5b2accb...`` again, that of the layout that the release runs signed off;
+the ECO's final DEF has ``472a9aa6...``, which no earlier record lists to
+compare with. The filled GDS files' checksums were not compared with the
+earlier ones.
+
+Base
+~~~~
+
+The base's whole run includes the kit's extra DRC rule sets and the lock
+comparison:
+
+.. code-block:: text
+
+   PASS  lock         2 of 2 items passed, 0 s
+   PASS  mutants      2 of 2 items passed, 1182 s
+   PASS  rtl          7 of 7 items passed, 2024 s
+   PASS  ir           2 of 2 items passed, 2033 s
+   PASS  lvs          11 of 11 items passed, 2290 s
+   PASS  routing      6 of 6 items passed, 3747 s
+   PASS  drc          3 of 3 items passed, 6310 s
+   PASS  record       19 of 19 items passed, 0 s
+   SIGNOFF PASS rawson_aec: 30 passed; not applicable: frozen, rebuilt, levels, faults
+
+The DRC deck item reads: ran 862 KLayout rules, density. The run took
+6,310 s; a sample 40 minutes in found 40 GB of memory and 4 GB of swap
+in use. Its figures equal the
+release run's of commit e13f8ac: setup slack +0.656 ns at the slow corner,
+hold slack +0.043 ns at the fast corner, 94.71 mW in the burst window, a
+static IR drop of 4.95 mV (0.412%), 9.674 m of wire, 1,041,543 vias, 0
+router violations and 5,316 excepted endpoints. The mutant check caught
+26 of 30 by the design's own bench (86.7%, the release bar) and 17 of 20 in
+control logic, with survivors 4, 22, 102, 107 and 109 of Surviving mutants
+of the base RTL.
+
+FREEZE ECO
+~~~~~~~~~~
+
+The ECO's whole run followed in the same call, on the ECO's layout that the
+call had just made, with the kit's extra DRC rule sets:
+
+.. code-block:: text
+
+   PASS  lock         1 of 1 items passed, 0 s
+   PASS  gatesim      20 of 20 items passed, 657 s
+   PASS  frozen       12 of 12 items passed, 747 s
+           note: clock_tree: frozen.except allows 1 changes
+   PASS  mutants      2 of 2 items passed, 778 s
+   PASS  rtl          7 of 7 items passed, 1824 s
+   PASS  lvs          11 of 11 items passed, 2065 s
+   PASS  routing      6 of 6 items passed, 3329 s
+   PASS  drc          3 of 3 items passed, 6529 s
+   PASS  record       19 of 19 items passed, 0 s
+   SIGNOFF PASS rawson_aec-eco: 31 passed; not applicable: rebuilt, levels, faults
+
+The DRC deck item reads: ran 862 KLayout rules, density, the same rule
+count as on the base, with 0 markers. The run took 6,529 s. Its figures
+equal the ECO's release run of commit e13f8ac: setup slack +0.656 ns, hold
+slack +0.043 ns, 94.72 mW, a static IR drop of 4.95 mV (0.412%), 9.675 m
+of wire, 1,041,594 vias, 0 router violations and 5,322 excepted endpoints.
+The mutant check caught 26 of 30 by the ECO's own bench and 17 of 20 in
+control logic, with the base's five survivors, and the register comparison
+of the final netlist with the ECO RTL left 1,676 of 65,592 compare points
+to 20,000 random cycles, as its note says.
+
+The call
+~~~~~~~~
+
+The log ends:
+
+.. code-block:: text
+
+   SIGNOFF PASS rawson_aec-eco: 31 passed; not applicable: rebuilt, levels, faults
+   check signoff_eco: pass
+   signoff: took 248 minutes
+   ci: checks listed in signoff/pending:
+   25 passed, 0 listed, 0 failed
+
+and ``make signoff`` exited 0. It started at 05:55 UTC and ended at 10:04;
+the base's whole run took 105 minutes and the ECO's 109. The clone's work
+tree was still clean afterwards (``git status`` lists nothing), so the call
+writes only under ``build/``. The two whole runs each compared the
+project's copies of the locked limits (the lock check above), which the
+previous attempt of this call, on another machine, found not applicable,
+having no locked files beside its clone. That attempt ran the base's whole run to SIGNOFF PASS and was stopped with the
+machine during the ECO's; its log went with the machine.
+
+Not run here: ``signoff run --release`` at this commit. The release runs
+are those of commit e13f8ac above; the commits from e13f8ac to 0dd306f
+change the Makefile's ECO rules (their inputs are now judged by content),
+the documents and the pending list, not the RTL, the bench, the
+constraints, the flow's scripts or the sign-off's configurations.

@@ -261,3 +261,23 @@ more wires than free tracks after it. Area is the placed cell and macro area.
      - 0 (main rules), the base's Metal1 ring
      - 5.783
      - Release runs
+   * - Base, ``make signoff`` from a clean checkout (commit 0dd306f)
+     - 2
+     - filled GDS, whole run SIGNOFF PASS
+     - +0.656
+     - 0
+     - +0.043
+     -
+     - 0 (main and extra rule sets)
+     - 5.783
+     - Release runs
+   * - FREEZE ECO, the same call
+     - 2
+     - metal-only ECO, filled GDS, whole run SIGNOFF PASS
+     - +0.656
+     - 0
+     - +0.043
+     -
+     - 0 (main and extra rule sets)
+     - 5.783
+     - Release runs

@@ -308,4 +308,6 @@ connections were not compared with the base's, as they were for the earlier
 layouts. The abstracts were not routed against at a top, neither netlist
 with supply pins was compared with its GDS by LVS, and the views' SPEF was
 not compared with the sign-off's own extraction. The ECO's whole sign-off
-run had not ended when its views were written.
+run had not ended when its views were written; it passed later, in the
+``make signoff`` call of Release runs, which wrote the views again (check
+``views``) without comparing them with these.
