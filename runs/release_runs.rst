@@ -352,3 +352,24 @@ are those of commit e13f8ac above; the commits from e13f8ac to 0dd306f
 change the Makefile's ECO rules (their inputs are now judged by content),
 the documents and the pending list, not the RTL, the bench, the
 constraints, the flow's scripts or the sign-off's configurations.
+
+Base release run at commit ebf088b
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+After the call, the same clone was moved to commit ebf088b, which changes
+only documents, and ``signoff run signoff/rawson_aec.toml --release`` ran
+on the layouts that the call had built:
+
+.. code-block:: text
+
+   PASS  lock         2 of 2 items passed, 0 s
+   PASS  mutants      2 of 2 items passed, 742 s
+   PASS  lvs          11 of 11 items passed, 2045 s
+   PASS  drc          3 of 3 items passed, 3264 s
+           note: the kit's extra rules were not run: this is a release of over 10,000 cells
+   PASS  routing      6 of 6 items passed, 3451 s
+   PASS  record       19 of 19 items passed, 0 s
+   SIGNOFF PASS rawson_aec: 30 passed; not applicable: frozen, rebuilt, levels, faults
+
+It took 3,464 s, with the figures of the whole run. The ECO's release run
+was not repeated at this commit for lack of time in the session.
