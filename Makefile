@@ -245,6 +245,27 @@ route-image: $(FLOW_DIR)/routed.png
 $(FLOW_DIR)/routed.png: $(FINAL_DEF) scripts/place_image.tcl
 	QT_QPA_PLATFORM=offscreen PLACED_DEF=$(FINAL_DEF) IMAGE=$@ HIDDEN_LAYERS="Metal1 TopMetal1" $(OPENROAD) -exit scripts/place_image.tcl
 
+# Release 1.0
+# The layout of release 1.0, rebuilt from its commit in a folder of its own:
+# the start of the drop-in comparison of release 1.1 (pins, pin order,
+# outline, supply taps and TopMetal2 straps) and the base of the power split.
+REL10_COMMIT := e13f8ac974b4341df56f1e7750d2c4a1bb9fa24a
+REL10_DIR := build/release_1.0
+REL10_DEF := $(REL10_DIR)/flow/final/rawson_aec.def
+
+.PHONY: release-1.0
+
+release-1.0: $(REL10_DEF)
+
+$(REL10_DEF):
+	@rm -rf $(REL10_DIR)
+	@mkdir -p $(REL10_DIR)/src
+	@echo "release 1.0: layout from commit $(REL10_COMMIT) in $(REL10_DIR)"
+	@git archive $(REL10_COMMIT) | tar -x -C $(REL10_DIR)/src
+	@$(MAKE) -C $(REL10_DIR)/src gds FLOW_DIR=$(CURDIR)/$(REL10_DIR)/flow > $(REL10_DIR)/make.log 2>&1 \
+	  || { tail -20 $(REL10_DIR)/make.log; exit 1; }
+	@md5sum $@
+
 # Freeze ECO
 # The patch in eco/ goes to a copy of the RTL, so that rtl/ still builds the
 # base. The layout stage changes the base's repaired database on spare cells
