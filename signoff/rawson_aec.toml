@@ -10,6 +10,11 @@ synth = "$flow/synth/rawson_aec.v"
 def = "$flow/final/rawson_aec.def"
 gds = "$flow/final/rawson_aec.gds"
 
+# release 1.1 burst power target, in the workload run's window
+[[goal]]
+figure = "power_mw"
+max = 80.0
+
 [[macro]]
 name = "RM_IHPSG13_1P_512x64_c2_bm_bist"
 

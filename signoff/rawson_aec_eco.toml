@@ -20,6 +20,11 @@ layers = ["TopVia1", "TopMetal1", "TopVia2", "TopMetal2"]
 except = ["spare_807_flop"]
 reason = "the FREEZE register is the spare flip-flop spare_807_flop, the one new sink of the clock tree, on the CTRL flip-flops' leaf (or, where that leaf is full, the nearest leaf whose clock arrives within 0.05 ns of theirs); the other spares that the ECO rewires (spare_807_mux, spare_821_mux, spare_807_nor, spare_807_inv) keep their places and are not on the tree, so no kept item changes for them"
 
+# release 1.1 burst power target, in the workload run's window
+[[goal]]
+figure = "power_mw"
+max = 80.0
+
 [[macro]]
 name = "RM_IHPSG13_1P_512x64_c2_bm_bist"
 
