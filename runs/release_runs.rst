@@ -373,3 +373,59 @@ on the layouts that the call had built:
 
 It took 3,464 s, with the figures of the whole run. The ECO's release run
 was not repeated at this commit for lack of time in the session.
+
+Worst paths of release 1.0
+--------------------------
+
+The sign-off's slack check ran on release 1.0's base layout, rebuilt with
+``make release-1.0``::
+
+    signoff run signoff/rawson_aec.toml --only slack -D flow=build/release_1.0/flow --out build/signoff/slack_1.0
+
+It passed 39 of 39 items in 358 s with setup slack +0.6558 ns and hold slack
++0.0428 ns, the release figures. ``scripts/worst_paths.py`` picks the worst
+path of a report and prints its main stages (``--brief 0.2`` leaves out the
+stages under 0.2 ns).
+
+The worst setup path in the functional mode at the slow corner is the
+lane's complex multiply-accumulate, from a low partial product into the
+imaginary sum. It has 41 stages, and no single stage is far off the rest:
+
+.. code-block:: text
+
+   group      clk
+   startpoint gen_lane[0].u_lane.k1_low[16]$_DFF_P_
+   endpoint   gen_lane[0].u_lane.sum_im[54]$_DFF_P_
+   slack      +0.6558 ns
+   launch clock at gen_lane[0].u_lane.k1_low[16]$_DFF_P_: 2.611 ns
+   capture clock at gen_lane[0].u_lane.sum_im[54]$_DFF_P_: 10.093 ns
+   data arrival: 8.987 ns, 41 stages
+       0.422   3.033  gen_lane[0].u_lane.k1_low[16]$_DFF_P_/Q (sg13g2_sdfrbpq_1)
+       0.274   4.383  gen_lane[0].u_lane._30205_/Y (sg13g2_a21oi_2)
+       0.251   6.922  gen_lane[0].u_lane._41214_/X (sg13g2_a21o_2)
+       0.357   8.350  remap40025/Y (sg13g2_o21ai_1)
+       0.000   8.987  gen_lane[0].u_lane.sum_im[54]$_DFF_P_/D (sg13g2_sdfrbpq_1)
+
+The worst hold path in the functional mode at the fast corner ends at an
+SRAM's BIST address, where the SRAM's clock lead is covered by one delay
+cell. The shift mode's worst hold path is the same one:
+
+.. code-block:: text
+
+   group      clk
+   startpoint u_delay.gen_line[0].u_line.bist_addr_q[8]$_DFF_PP0_
+   endpoint   u_delay.gen_line[0].u_line.u_macro
+   slack      +0.0428 ns
+   launch clock at u_delay.gen_line[0].u_line.bist_addr_q[8]$_DFF_PP0_: 1.040 ns
+   capture clock at u_delay.gen_line[0].u_line.u_macro: 1.130 ns
+   data arrival: 1.432 ns, 4 stages
+       0.136   1.176  u_delay.gen_line[0].u_line.bist_addr_q[8]$_DFF_PP0_/Q (sg13g2_sdfrbpq_1)
+       0.256   1.432  hold41346/X (sg13g2_dlygate4sd3_1)
+       0.001   1.432  u_delay.gen_line[0].u_line.u_macro/A_BIST_ADDR[8] (RM_IHPSG13_1P_512x64_c2_bm_bist)
+
+The worst path of the asynchronous group is the core reset's recovery at the
+sample rings' output registers, +1.0148 ns. The reset leaves its
+synchronizer at 3.018 ns and reaches ``u_samples.out_cancel[9]`` at
+8.639 ns through a multiplexer and 28 repair buffers in series, so its
+insertion delay there is 5.6 ns. The ECO's layout of release 1.0 was not
+put through this script.
