@@ -60,7 +60,7 @@ $(FLOW_DIR)/$(1).odb: $(call stamp,$(2) $(FLOW_COMMON))
 	  || { tail -20 $(FLOW_DIR)/$(1).log; exit 1; }
 endef
 
-$(eval $(call stage,1_floorplan,flow/floorplan.tcl flow/macros.tcl flow/pins.tcl $(NETLIST)))
+$(eval $(call stage,1_floorplan,flow/floorplan.tcl flow/macros.tcl flow/pins.tcl flow/pins_release_1.0.tsv $(NETLIST)))
 $(eval $(call stage,2_scan,flow/scan_swap.tcl $(FLOW_DIR)/1_floorplan.odb))
 $(eval $(call stage,3_power,flow/power.tcl $(FLOW_DIR)/2_scan.odb))
 $(eval $(call stage,4_global,flow/place_global.tcl $(FLOW_DIR)/3_power.odb))
@@ -262,7 +262,7 @@ $(REL10_DEF):
 	@mkdir -p $(REL10_DIR)/src
 	@echo "release 1.0: layout from commit $(REL10_COMMIT) in $(REL10_DIR)"
 	@git archive $(REL10_COMMIT) | tar -x -C $(REL10_DIR)/src
-	@$(MAKE) -C $(REL10_DIR)/src gds FLOW_DIR=$(CURDIR)/$(REL10_DIR)/flow > $(REL10_DIR)/make.log 2>&1 \
+	@$(MAKE) -C $(REL10_DIR)/src final FLOW_DIR=$(CURDIR)/$(REL10_DIR)/flow > $(REL10_DIR)/make.log 2>&1 \
 	  || { tail -20 $(REL10_DIR)/make.log; exit 1; }
 	@md5sum $@
 
@@ -364,6 +364,45 @@ freeze-edge: $(ECO_RTL)
 	  grep '^bench.*done\|^ERROR\|^BENCH' $(FREEZE_EDGE_DIR)/run.log | tail -4; \
 	  grep -qx 'BENCH PASS' $(FREEZE_EDGE_DIR)/run.log && ! grep -q '^ERROR\|BENCH FAIL\|%Error' $(FREEZE_EDGE_DIR)/run.log
 
+# Drop-in checks against release 1.0
+# The pin table that flow/pins.tcl places from is written from release 1.0's
+# final DEF and committed. The tap check compares the TopMetal2 straps of a
+# final DEF and the sign-off configuration's feed points with release 1.0's,
+# whose configuration is taken from its commit.
+PIN_TABLE := flow/pins_release_1.0.tsv
+TAPS_DIR := build/taps
+TAPS_CHECK := $(PYTHON) scripts/check_taps.py --release-def $(REL10_DEF)
+
+.PHONY: pin-table check-taps check-taps-eco check-taps-test
+
+pin-table: $(REL10_DEF)
+	$(PYTHON) scripts/pin_table.py $(REL10_DEF) $(PIN_TABLE)
+
+$(TAPS_DIR)/release_1.0_%.toml: FORCE
+	@mkdir -p $(TAPS_DIR)
+	@git show $(REL10_COMMIT):signoff/$*.toml > $@
+
+check-taps: $(FINAL_DEF) $(REL10_DEF) $(TAPS_DIR)/release_1.0_rawson_aec.toml
+	$(TAPS_CHECK) --release-config $(TAPS_DIR)/release_1.0_rawson_aec.toml --def $(FINAL_DEF) --config $(SIGNOFF_CONFIG)
+
+check-taps-eco: $(ECO_DEF) $(REL10_DEF) $(TAPS_DIR)/release_1.0_rawson_aec_eco.toml
+	$(TAPS_CHECK) --release-config $(TAPS_DIR)/release_1.0_rawson_aec_eco.toml --def $(ECO_DEF) --config $(SIGNOFF_ECO_CONFIG)
+
+# The same on a copy of the configuration with one VDD feed point moved 10 um
+# south, off its strap, and on a copy of the DEF with one VDD strap moved
+# 4 um north. Each must fail with its own message.
+check-taps-test: $(FINAL_DEF) $(REL10_DEF) $(TAPS_DIR)/release_1.0_rawson_aec.toml
+	$(PYTHON) scripts/move_supply_shape.py tap $(SIGNOFF_CONFIG) $(TAPS_DIR)/moved_tap.toml --dy -10
+	@$(TAPS_CHECK) --release-config $(TAPS_DIR)/release_1.0_rawson_aec.toml --def $(FINAL_DEF) \
+	  --config $(TAPS_DIR)/moved_tap.toml > $(TAPS_DIR)/moved_tap.log; status=$$?; cat $(TAPS_DIR)/moved_tap.log; \
+	  test $$status -eq 1 && grep -q 'lies on no TopMetal2 strap of VDD' $(TAPS_DIR)/moved_tap.log
+	$(PYTHON) scripts/move_supply_shape.py strap $(FINAL_DEF) $(TAPS_DIR)/moved_strap.def --index 1 --dy 4
+	@$(TAPS_CHECK) --release-config $(TAPS_DIR)/release_1.0_rawson_aec.toml --def $(TAPS_DIR)/moved_strap.def \
+	  --config $(SIGNOFF_CONFIG) > $(TAPS_DIR)/moved_strap.log; status=$$?; cat $(TAPS_DIR)/moved_strap.log; \
+	  test $$status -eq 1 && grep -q 'VDD strap .* of release 1.0 is missing' $(TAPS_DIR)/moved_strap.log
+	@rm -f $(TAPS_DIR)/moved_strap.def
+	@echo "taps self-test: the moved tap and the moved strap both fail"
+
 include tools/equiv.mk
 include tools/verify.mk
 
@@ -393,6 +432,8 @@ ci-layout: place final
 	$(CHECK) spares $(PYTHON) scripts/check_spares.py $(PLACED_DEF) $(addprefix --lef ,$(KIT_LEFS))
 	$(CHECK) spares_routed $(PYTHON) scripts/check_spares.py $(FINAL_DEF) $(addprefix --lef ,$(KIT_LEFS))
 	$(CHECK) decap $(PYTHON) scripts/check_decap.py $(FINAL_DEF) $(addprefix --lef ,$(KIT_LEFS))
+	$(CHECK) taps $(MAKE) check-taps
+	$(CHECK) taps_test $(MAKE) check-taps-test
 	$(CHECK) early signoff run $(SIGNOFF_CONFIG) --early $(PLACED_DEF) --out $(SIGNOFF_OUT)/early
 
 # Equivalence and simulation of the netlists
@@ -449,9 +490,11 @@ signoff-eco-checks:
 	-$(CHECK) scan_shift_eco $(MAKE) scan-shift-eco
 	-$(CHECK) xor $(MAKE) xor
 	-$(CHECK) xor_test $(MAKE) xor-test
+	-$(CHECK) taps_eco $(MAKE) check-taps-eco
 	-$(CHECK) views $(MAKE) views
 
 signoff-runs:
+	-$(CHECK) release_1.0 $(MAKE) release-1.0
 	-$(CHECK) signoff_base signoff run $(SIGNOFF_CONFIG)
 	-$(CHECK) signoff_eco signoff run $(SIGNOFF_ECO_CONFIG)
 

@@ -479,7 +479,11 @@ its second and third macro for the north-south traffic. The broadcast leaves
 the middle channel through the gap, with a register at each lane's entry.
 Samples enter on the west edge and leave on the east edge at the height of
 the middle channel. APB, TAP, clock, reset and scan pins sit on the north
-edge inside the central gap.
+edge inside the central gap. From release 1.1 on, every pin keeps the layer,
+shape and place that it has in release 1.0, so that chip top can take a
+later release in place of 1.0. The pin stage places the pins from a table
+written from release 1.0's final DEF, and the supply taps and TopMetal2
+straps are those of release 1.0 too.
 
 Channel c is served by lane floor(c * LANES / 4). At LANES = 2 the north lane
 serves channels 0 and 1, the south lane channels 2 and 3, and each reaches its

@@ -1,66 +1,76 @@
 # Rawson-AEC pin placement
 
-# Find the middle channel between the delay-line rows
-set channel_low 0
-set channel_high 1e12
-foreach inst [$block getInsts] {
-  if {![[$inst getMaster] isBlock] || ![string match {u_delay.gen_line*} [string map {\\ {}} [$inst getName]]]} {
+# Every pin takes its layer, shape and place from release 1.0's final DEF, as
+# written into the pin table by scripts/pin_table.py, so that a later netlist
+# cannot move it and the block stays a drop-in replacement for release 1.0.
+set pin_table flow/pins_release_1.0.tsv
+
+# Read the table
+set pin_rows [dict create]
+set table_file [open $pin_table]
+foreach line [split [read $table_file] \n] {
+  if {$line eq "" || [string index $line 0] eq "#" || [string match "pin\t*" $line]} {
     continue
   }
-  set box [$inst getBBox]
-  if {[$inst getOrient] eq "MX"} {
-    set channel_low [expr {max($channel_low, double([$box yMax]) / $dbu)}]
-  } else {
-    set channel_high [expr {min($channel_high, double([$box yMin]) / $dbu)}]
+  set fields [split $line \t]
+  if {[llength $fields] != 9} {
+    close $table_file
+    error "pins: $pin_table: 9 columns expected in: $line"
   }
+  dict set pin_rows [lindex $fields 0] [lrange $fields 1 end]
+}
+close $table_file
+
+# Match the table with the netlist's ports
+set port_names [lsort [lmap bterm [$block getBTerms] { $bterm getName }]]
+set missing {}
+foreach name $port_names {
+  if {![dict exists $pin_rows $name]} {
+    lappend missing $name
+  }
+}
+set unknown {}
+foreach name [dict keys $pin_rows] {
+  if {$name ni $port_names} {
+    lappend unknown $name
+  }
+}
+if {[llength $missing] || [llength $unknown]} {
+  error "pins: $pin_table does not match the netlist. Ports missing from the table: [llength $missing]\
+    ([join [lrange $missing 0 19] {, }]). Table pins that are no port: [llength $unknown] ([join [lrange $unknown 0 19] {, }])"
 }
 
-# Find the central gap in the northernmost macro row
-set north_boxes {}
-set north_top 0
-foreach inst [$block getInsts] {
-  if {[[$inst getMaster] isBlock]} {
-    set north_top [expr {max($north_top, [[$inst getBBox] yMax])}]
+# Place every pin on its layer and at its position
+set tech [ord::get_db_tech]
+set die [$block getDieArea]
+set edge_counts [dict create west 0 north 0 east 0 south 0]
+foreach bterm [$block getBTerms] {
+  set name [$bterm getName]
+  lassign [dict get $pin_rows $name] direction edge order layer_name x y width height
+  set layer [$tech findLayer $layer_name]
+  if {$layer eq "NULL"} {
+    error "pins: $name is on $layer_name, which the technology lacks"
   }
-}
-foreach inst [$block getInsts] {
-  set box [$inst getBBox]
-  if {[[$inst getMaster] isBlock] && [$box yMax] == $north_top} {
-    lappend north_boxes [list [expr {double([$box xMin]) / $dbu}] [expr {double([$box xMax]) / $dbu}]]
+  if {[$bterm getIoType] ne $direction} {
+    error "pins: $name is an [$bterm getIoType] port in the netlist and $direction in $pin_table"
   }
-}
-set north_boxes [lsort -real -index 0 $north_boxes]
-set gap_low 0
-set gap_high 0
-foreach left [lrange $north_boxes 0 end-1] right [lrange $north_boxes 1 end] {
-  if {[lindex $right 0] - [lindex $left 1] > $gap_high - $gap_low} {
-    set gap_low [lindex $left 1]
-    set gap_high [lindex $right 0]
+  set x0 [expr {round(($x - $width / 2.0) * $dbu)}]
+  set y0 [expr {round(($y - $height / 2.0) * $dbu)}]
+  set x1 [expr {round(($x + $width / 2.0) * $dbu)}]
+  set y1 [expr {round(($y + $height / 2.0) * $dbu)}]
+  set touches [dict get {west 0 north 1 east 2 south 3} $edge]
+  set edge_line [lindex [list [$die xMin] [$die yMax] [$die xMax] [$die yMin]] $touches]
+  set pin_side [lindex [list $x0 $y1 $x1 $y0] $touches]
+  if {$pin_side != $edge_line} {
+    error "pins: $name does not reach the $edge die edge ([expr {double($pin_side) / $dbu}] against\
+      [expr {double($edge_line) / $dbu}] um), so the die differs from that of $pin_table"
   }
-}
-puts [format "middle channel %.1f to %.1f um, central gap %.1f to %.1f um" $channel_low $channel_high $gap_low $gap_high]
-
-# Sort the ports by edge
-set west {}
-set east {}
-set north {}
-foreach port [get_ports *] {
-  set name [get_full_name $port]
-  if {[string match in_* $name]} {
-    lappend west $name
-  } elseif {[string match out_* $name]} {
-    lappend east $name
-  } else {
-    lappend north $name
+  foreach old [$bterm getBPins] {
+    odb::dbBPin_destroy $old
   }
+  set bpin [odb::dbBPin_create $bterm]
+  odb::dbBox_create $bpin $layer $x0 $y0 $x1 $y1
+  $bpin setPlacementStatus PLACED
+  dict incr edge_counts $edge
 }
-puts "pins: [llength $west] west, [llength $east] east, [llength $north] north"
-
-# Place the samples at the middle channel's height and the rest in the gap
-set_io_pin_constraint -pin_names $west \
-  -region left:[expr {$channel_low + $pin_edge_margin}]-[expr {$channel_high - $pin_edge_margin}]
-set_io_pin_constraint -pin_names $east \
-  -region right:[expr {$channel_low + $pin_edge_margin}]-[expr {$channel_high - $pin_edge_margin}]
-set_io_pin_constraint -pin_names $north \
-  -region top:[expr {$gap_low + $pin_edge_margin}]-[expr {$gap_high - $pin_edge_margin}]
-place_pins -hor_layers $pin_layer_horizontal -ver_layers $pin_layer_vertical
+puts "pins: [llength $port_names] placed from $pin_table, [join [lmap {edge count} $edge_counts { list $count $edge }] {, }]"

@@ -66,11 +66,6 @@ set row_min_width 10.0
 set track_pitch_x 0.48
 set track_pitch_y 0.42
 
-# Pins
-set pin_layer_horizontal Metal3
-set pin_layer_vertical Metal2
-set pin_edge_margin 20.0
-
 # Scan
 # Every flip-flop becomes its scan twin but those of the TAP, whose clock has
 # no chain, and the first stage of each synchronizer.

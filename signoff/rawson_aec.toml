@@ -15,6 +15,12 @@ gds = "$flow/final/rawson_aec.gds"
 figure = "power_mw"
 max = 80.0
 
+# drop-in replacement for release 1.0, whose layout make release-1.0 rebuilds
+[frozen]
+start = "build/release_1.0/flow/final/rawson_aec.def"
+keep = ["ports", "pins", "pin_order", "outline"]
+reason = "chip top places this block by the abstract of release 1.0, so every later release keeps its ports, the layer, shape and place of each pin, the order of the pins along each edge, and the die and core outline; the cells, wiring and clock tree may change"
+
 [[macro]]
 name = "RM_IHPSG13_1P_512x64_c2_bm_bist"
 
