@@ -3,6 +3,7 @@
 module aec_delay (
   input  logic        clk,
   input  logic        rst_n,
+  input  logic        scan_en,
 
   input  logic        dw_valid,
   input  logic [1:0]  dw_term,
@@ -107,6 +108,7 @@ module aec_delay (
     aec_sram_512x64 u_line (
       .clk          (clk),
       .rst_n        (rst_n),
+      .scan_en      (scan_en),
       .rd_en        (read_enable[i]),
       .rd_addr      (read_address),
       .wr_en        (write_enable[i]),
@@ -145,15 +147,35 @@ module aec_delay (
   end
 
   // Pair two bin words and write them with the odd one
+  logic even_clk;
+  logic write_clk;
+
   assign dw_word = {narrow(dw_im), narrow(dw_re)};
 
-  always_ff @(posedge clk) begin
+  aec_clock_gate gate_even (
+    .clk         (clk),
+    .enable      ((dw_valid && !dw_bin[0]) | !rst_n),
+    .test_enable (scan_en),
+    .gated_clk   (even_clk)
+  );
+
+  always_ff @(posedge even_clk) begin
     if (dw_valid && !dw_bin[0]) begin
       even_word <= dw_word;
     end
   end
 
-  always_ff @(posedge clk or negedge rst_n) begin
+  // Clock the write port only around a write
+  // The address and data load in every cycle that can lead to a write and
+  // hold otherwise, which the macro never sees because A_MEN is low then.
+  aec_clock_gate gate_write (
+    .clk         (clk),
+    .enable      (clear_en | dw_valid | (|write_enable) | !rst_n),
+    .test_enable (scan_en),
+    .gated_clk   (write_clk)
+  );
+
+  always_ff @(posedge write_clk or negedge rst_n) begin
     if (!rst_n) begin
       write_enable <= '0;
     end else begin
@@ -166,11 +188,11 @@ module aec_delay (
     end
   end
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge write_clk) begin
     if (clear_en) begin
       write_address <= clear_addr;
       write_data    <= '0;
-    end else begin
+    end else if (dw_valid) begin
       write_address <= {dw_slot[3:0], dw_bin[5:1]};
       write_data    <= {dw_word, even_word};
     end

@@ -6,6 +6,7 @@ module aec_lane #(
 ) (
   input  logic                     clk,
   input  logic                     rst_n,
+  input  logic                     scan_en,
 
   input  logic                     step_valid,
   input  logic [4/CHANNELS-1:0]    step_lane,
@@ -226,6 +227,17 @@ module aec_lane #(
   logic signed [52:0]      rounded_im;
   logic                    start_division;
 
+  logic                    block_clk;
+  logic                    coef_clk;
+  logic                    update_clk;
+  logic                    result_clk;
+  logic                    coef_loaded;
+  logic                    coef_enable;
+  logic                    update_ahead;
+  logic                    update_steps;
+  logic                    update_enable;
+  logic                    result_load;
+
   // Take the step of this lane
   always_comb begin
     incoming.valid     = step_valid && step_lane[LANE] && step_mode <= MODE_WREAD;
@@ -252,8 +264,66 @@ module aec_lane #(
     end
   end
 
-  // Latch the coefficients and step sizes of the block
+  // Track the ENERGY and UPDATE steps in flight
+  always_comb begin
+    update_ahead = incoming.valid && incoming.mode inside {MODE_ENERGY, MODE_UPDATE};
+    for (int i = 1; i < DEPTH; i++) begin
+      update_ahead = update_ahead || (stage[i].valid && stage[i].mode inside {MODE_ENERGY, MODE_UPDATE});
+    end
+  end
+
   always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      coef_loaded  <= 1'b0;
+      update_steps <= 1'b0;
+    end else begin
+      coef_loaded  <= coef_load;
+      update_steps <= update_ahead;
+    end
+  end
+
+  // Gate the register groups
+  // The step coefficients hold the value for the step in stage 4, so they
+  // reload only when stage 3 differs from it in mode or channel, and in the
+  // cycle after the block's coefficients are latched. The update path runs
+  // while an ENERGY or UPDATE step is in stages 1 to 9, while the divider
+  // works, and for error words, weight writes and the clear. Every gate is
+  // open in reset, so that the reset reaches its registers in RTL simulation.
+  assign coef_enable   = stage[3].mode != stage[4].mode || stage[3].select != stage[4].select || coef_loaded;
+  assign update_enable = update_steps || e_valid || start_division || dividing || gain_load
+                      || clear_en || cw_valid || write_enable != '0;
+  assign result_load   = stage[9].valid && stage[9].last && stage[9].mode != MODE_ENERGY && stage[9].mode != MODE_UPDATE;
+
+  aec_clock_gate gate_block (
+    .clk         (clk),
+    .enable      (coef_load || !rst_n),
+    .test_enable (scan_en),
+    .gated_clk   (block_clk)
+  );
+
+  aec_clock_gate gate_coef (
+    .clk         (clk),
+    .enable      (coef_enable || !rst_n),
+    .test_enable (scan_en),
+    .gated_clk   (coef_clk)
+  );
+
+  aec_clock_gate gate_update (
+    .clk         (clk),
+    .enable      (update_enable || !rst_n),
+    .test_enable (scan_en),
+    .gated_clk   (update_clk)
+  );
+
+  aec_clock_gate gate_result (
+    .clk         (clk),
+    .enable      (result_load || !rst_n),
+    .test_enable (scan_en),
+    .gated_clk   (result_clk)
+  );
+
+  // Latch the coefficients and step sizes of the block
+  always_ff @(posedge block_clk or negedge rst_n) begin
     if (!rst_n) begin
       for (int c = 0; c < CHANNELS; c++) begin
         latched_a2[c] <= '0;
@@ -310,6 +380,7 @@ module aec_lane #(
     aec_sram_512x64 u_weight (
       .clk          (clk),
       .rst_n        (rst_n),
+      .scan_en      (scan_en),
       .rd_en        (read_enable[i]),
       .rd_addr      (read_address),
       .wr_en        (write_enable[i]),
@@ -335,6 +406,9 @@ module aec_lane #(
     term2_im <= bc_x2_im;
     term3_re <= bc_x3_re;
     term3_im <= bc_x3_im;
+  end
+
+  always_ff @(posedge coef_clk) begin
     case (stage[3].mode)
       MODE_TERM2: begin
         coef2 <= UNIT_COEF;
@@ -458,7 +532,7 @@ module aec_lane #(
   // Shift the weight of an UPDATE step ahead of the sum
   // W + rsh(v, s) equals floor((W 2^s + 2^(s-1) + v) / 2^s), and
   // W 2^s + 2^(s-1) is (2W + 1) shifted left by s - 1.
-  always_ff @(posedge clk) begin
+  always_ff @(posedge update_clk) begin
     shifted_re <= (49'($signed({weight_pin[31:0], 1'b1}))) <<< (5'd1 + 5'(latched_mu));
     shifted_im <= (49'($signed({weight_pin[63:32], 1'b1}))) <<< (5'd1 + 5'(latched_mu));
   end
@@ -503,11 +577,11 @@ module aec_lane #(
     if (!rst_n) begin
       y_valid <= 1'b0;
     end else begin
-      y_valid <= stage[9].valid && stage[9].last && stage[9].mode != MODE_ENERGY && stage[9].mode != MODE_UPDATE;
+      y_valid <= result_load;
     end
   end
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge result_clk) begin
     y_bin <= stage[9].bin;
     y_re  <= sat20((sum_re + 56'sd1048576) >>> 21);
     y_im  <= sat20((sum_im + 56'sd1048576) >>> 21);
@@ -517,7 +591,7 @@ module aec_lane #(
   assign writeback  = stage[9].valid && stage[9].write;
   assign post_shift = 5'd2 + 5'(latched_mu);
 
-  always_ff @(posedge clk or negedge rst_n) begin
+  always_ff @(posedge update_clk or negedge rst_n) begin
     if (!rst_n) begin
       write_enable <= '0;
     end else begin
@@ -532,7 +606,7 @@ module aec_lane #(
     end
   end
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge update_clk) begin
     if (clear_en) begin
       write_address <= clear_addr;
       write_data    <= '0;
@@ -563,7 +637,7 @@ module aec_lane #(
   end
 
   // Hold the error bin word
-  always_ff @(posedge clk) begin
+  always_ff @(posedge update_clk) begin
     if (e_valid) begin
       error_re <= e_re;
       error_im <= e_im;
@@ -632,7 +706,7 @@ module aec_lane #(
     end
   end
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge update_clk) begin
     if (energy_done) begin
       energy_high <= sum_im[40:0];
     end
@@ -662,7 +736,7 @@ module aec_lane #(
   assign rounded_re = (product_re + 53'sd2097152) >>> 22;
   assign rounded_im = (product_im + 53'sd2097152) >>> 22;
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge update_clk) begin
     if (gain_load) begin
       gain_re <= rounded_re[31:0];
       gain_im <= rounded_im[31:0];

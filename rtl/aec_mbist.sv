@@ -3,6 +3,7 @@
 module aec_mbist (
   input  logic        clk,
   input  logic        rst_n,
+  input  logic        scan_en,
   input  logic        trst_n,
   input  logic        start_toggle,
   output logic        bist_request,
@@ -95,6 +96,19 @@ module aec_mbist (
     end
   end
 
+  // Clock the March engine only during a run
+  // The engine and the bus leave IDLE on bist_grant. hold is 1 only in the
+  // first IDLE cycle after a run, which clears the engine and takes the last
+  // fail flags, two cycles after the last check.
+  logic engine_clk;
+
+  aec_clock_gate gate_engine (
+    .clk         (clk),
+    .enable      ((state != IDLE) | hold | bist_grant | !rst_n),
+    .test_enable (scan_en),
+    .gated_clk   (engine_clk)
+  );
+
   // Decode the March C- elements
   // Elements 1 to 4 take a read and a write at each address, elements 0 and
   // 5 one access. Elements 3 and 4 run down the addresses.
@@ -111,7 +125,7 @@ module aec_mbist (
   // ENABLE and DISABLE take two cycles each, so that every macro is idle in
   // the cycle before A_BIST_EN changes, in the first cycle with the new value
   // and in the cycle after it.
-  always_ff @(posedge clk or negedge rst_n) begin
+  always_ff @(posedge engine_clk or negedge rst_n) begin
     if (!rst_n) begin
       state   <= IDLE;
       hold    <= 1'b0;
@@ -172,7 +186,7 @@ module aec_mbist (
   // Register the BIST bus
   // A read is checked two cycles later, where the bus carries its expected
   // value on the pattern line. Writes never fall on a check cycle.
-  always_ff @(posedge clk or negedge rst_n) begin
+  always_ff @(posedge engine_clk or negedge rst_n) begin
     if (!rst_n) begin
       bist_en      <= 1'b0;
       bist_rd      <= 1'b0;
@@ -197,7 +211,7 @@ module aec_mbist (
   end
 
   // Report the run
-  always_ff @(posedge clk or negedge rst_n) begin
+  always_ff @(posedge engine_clk or negedge rst_n) begin
     if (!rst_n) begin
       running  <= 1'b0;
       done     <= 1'b0;

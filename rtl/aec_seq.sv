@@ -5,6 +5,7 @@ module aec_seq #(
 ) (
   input  logic                        clk,
   input  logic                        rst_n,
+  input  logic                        scan_en,
   output logic                        clock_request,
 
   output logic                        enable_samples,
@@ -288,33 +289,40 @@ module aec_seq #(
   assign read_idle = !read_start && !read_active;
   assign pass_idle = !pass_start && !pass_active;
 
+  // Decode the control events
+  logic control_state;
+  logic clear_end;
+  logic block_begin;
+  logic clear_begin;
+  logic bist_accept;
+  logic bist_begin;
+  logic bist_finish;
+  logic block_finish;
+
+  assign control_state = state inside {CLEAR, IDLE, BIST_DRAIN, BIST_RUN};
+  assign clear_end = state == CLEAR && clear_addr == 9'd511;
+  assign block_begin = state == IDLE && block_end;
+  assign clear_begin = state == IDLE && !block_end && clear_request && !clear_done;
+  assign bist_accept = state == IDLE && !block_end && !(clear_request && !clear_done) && bist_request;
+  assign bist_begin = state == BIST_DRAIN && hold == 6'd0;
+  assign bist_finish = state == BIST_RUN && bist_end;
+  assign block_finish = state == B_NEXT && channel == 2'd3;
+
   // Step through the block
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       state <= CLEAR;
-      startup <= 1'b1;
       hold <= '0;
       channel <= '0;
       bin <= '0;
       pass <= 1'b0;
-      block_slot <= '0;
-      next_slot <= '0;
-      accept <= 1'b0;
-      status_bist <= 1'b0;
-      block_count <= '0;
-      block_adapt_en <= 1'b0;
       transform_running <= 1'b0;
-      restart <= 1'b1;
-      coef_clear <= 1'b1;
-      clear_done <= 1'b0;
-      overrun <= 1'b0;
       block_start <= 1'b0;
       coef_load <= 1'b0;
       est_done <= 1'b0;
       acc_clear <= 1'b0;
       step_start <= 1'b0;
       step_channel <= '0;
-      bist_grant <= 1'b0;
       fft_start <= 1'b0;
       fft_bank <= 1'b0;
       fft_inverse <= 1'b0;
@@ -338,16 +346,11 @@ module aec_seq #(
       route_setup <= 1'b0;
       route_kind <= ROUTE_FILTER;
     end else begin
-      restart <= 1'b0;
-      coef_clear <= 1'b0;
-      clear_done <= 1'b0;
-      overrun <= 1'b0;
       block_start <= 1'b0;
       coef_load <= 1'b0;
       est_done <= 1'b0;
       acc_clear <= 1'b0;
       step_start <= 1'b0;
-      bist_grant <= 1'b0;
       fft_start <= 1'b0;
       window_start <= 1'b0;
       zero_start <= 1'b0;
@@ -367,65 +370,39 @@ module aec_seq #(
         transform_running <= 1'b1;
       end
 
-      // Number every block, and skip one that ends while busy
-      if (block_end) begin
-        next_slot <= next_slot + 5'd1;
-        if (state != IDLE) begin
-          overrun <= 1'b1;
-        end
-      end
-
       case (state)
         CLEAR: begin
-          if (clear_addr == 9'd511) begin
+          if (clear_end) begin
             state <= IDLE;
-            startup <= 1'b0;
-            if (startup) begin
-              accept <= 1'b1;
-              status_bist <= 1'b0;
-            end else begin
-              clear_done <= 1'b1;
-            end
           end
         end
 
         IDLE: begin
-          if (block_end) begin
+          if (block_begin) begin
             state <= A_LOAD0;
-            block_slot <= next_slot;
             block_start <= 1'b1;
             coef_load <= 1'b1;
-            block_adapt_en <= adapt_en;
             window_start <= 1'b1;
             window_term <= 2'd0;
             window_bank <= 1'b0;
-          end else if (clear_request && !clear_done) begin
+          end else if (clear_begin) begin
             state <= CLEAR;
-            coef_clear <= 1'b1;
-          end else if (bist_request) begin
+          end else if (bist_accept) begin
             state <= BIST_DRAIN;
-            accept <= 1'b0;
-            status_bist <= 1'b1;
             hold <= 6'd16;
           end
         end
 
         // Let the last accepted strobe leave before the BIST takes the SRAMs
         BIST_DRAIN: begin
-          if (hold == 6'd0) begin
+          if (bist_begin) begin
             state <= BIST_RUN;
-            bist_grant <= 1'b1;
           end
         end
 
         BIST_RUN: begin
-          if (bist_end) begin
+          if (bist_finish) begin
             state <= CLEAR;
-            startup <= 1'b1;
-            restart <= 1'b1;
-            coef_clear <= 1'b1;
-            next_slot <= '0;
-            block_count <= '0;
           end
         end
 
@@ -746,9 +723,8 @@ module aec_seq #(
         end
 
         B_NEXT: begin
-          if (channel == 2'd3) begin
+          if (block_finish) begin
             state <= IDLE;
-            block_count <= block_count + 32'd1;
           end else begin
             state <= B_START;
             channel <= channel + 2'd1;
@@ -762,8 +738,98 @@ module aec_seq #(
     end
   end
 
+  // Count the blocks, and skip one that ends while busy
+  logic block_clk;
+
+  aec_clock_gate gate_block (
+    .clk         (clk),
+    .enable      (block_end | overrun | bist_finish | block_finish | !rst_n),
+    .test_enable (scan_en),
+    .gated_clk   (block_clk)
+  );
+
+  always_ff @(posedge block_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      block_slot <= '0;
+      next_slot <= '0;
+      block_count <= '0;
+      block_adapt_en <= 1'b0;
+      overrun <= 1'b0;
+    end else begin
+      overrun <= block_end && state != IDLE;
+      if (block_end) begin
+        next_slot <= next_slot + 5'd1;
+      end
+      if (block_begin) begin
+        block_slot <= next_slot;
+        block_adapt_en <= adapt_en;
+      end
+      if (block_finish) begin
+        block_count <= block_count + 32'd1;
+      end
+      if (bist_finish) begin
+        next_slot <= '0;
+        block_count <= '0;
+      end
+    end
+  end
+
+  // Track the clears and the BIST run
+  // These registers change only in CLEAR, IDLE, BIST_DRAIN and BIST_RUN, and
+  // each of their pulses falls in one of those states.
+  logic control_clk;
+
+  aec_clock_gate gate_control (
+    .clk         (clk),
+    .enable      (control_state | !rst_n),
+    .test_enable (scan_en),
+    .gated_clk   (control_clk)
+  );
+
+  always_ff @(posedge control_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      startup <= 1'b1;
+      accept <= 1'b0;
+      status_bist <= 1'b0;
+      restart <= 1'b1;
+      coef_clear <= 1'b1;
+      clear_done <= 1'b0;
+      bist_grant <= 1'b0;
+    end else begin
+      restart <= 1'b0;
+      coef_clear <= 1'b0;
+      clear_done <= 1'b0;
+      bist_grant <= 1'b0;
+      if (clear_end) begin
+        startup <= 1'b0;
+        if (startup) begin
+          accept <= 1'b1;
+          status_bist <= 1'b0;
+        end else begin
+          clear_done <= 1'b1;
+        end
+      end
+      if (clear_begin) begin
+        coef_clear <= 1'b1;
+      end
+      if (bist_accept) begin
+        accept <= 1'b0;
+        status_bist <= 1'b1;
+      end
+      if (bist_begin) begin
+        bist_grant <= 1'b1;
+      end
+      if (bist_finish) begin
+        startup <= 1'b1;
+        restart <= 1'b1;
+        coef_clear <= 1'b1;
+      end
+    end
+  end
+
   // Clear every word, 512 addresses
-  always_ff @(posedge clk or negedge rst_n) begin
+  // The clear registers are all zero outside CLEAR.
+  always_ff @(posedge control_clk or negedge rst_n) begin
     if (!rst_n) begin
       clear_en <= 1'b0;
       clear_samples <= 1'b0;
@@ -780,7 +846,16 @@ module aec_seq #(
   end
 
   // Read the reference window
-  always_ff @(posedge clk or negedge rst_n) begin
+  logic window_clk;
+
+  aec_clock_gate gate_window (
+    .clk         (clk),
+    .enable      (window_start | window_active | !rst_n),
+    .test_enable (scan_en),
+    .gated_clk   (window_clk)
+  );
+
+  always_ff @(posedge window_clk or negedge rst_n) begin
     if (!rst_n) begin
       window_active <= 1'b0;
       window_loaded <= '0;
@@ -810,7 +885,16 @@ module aec_seq #(
   end
 
   // Load zeros into one half of a bank
-  always_ff @(posedge clk or negedge rst_n) begin
+  logic zero_clk;
+
+  aec_clock_gate gate_zero (
+    .clk         (clk),
+    .enable      (zero_start | zero_active | !rst_n),
+    .test_enable (scan_en),
+    .gated_clk   (zero_clk)
+  );
+
+  always_ff @(posedge zero_clk or negedge rst_n) begin
     if (!rst_n) begin
       zero_active <= 1'b0;
       zero_count <= '0;
@@ -835,12 +919,13 @@ module aec_seq #(
   logic [1:0] err_credit;
   logic [1:0] err_credit_next;
   logic       pair_deliver;
+  logic       error_clk;
 
   assign err_taken = err_req && err_ready;
   assign err_last_taken = err_taken && err_index == 6'd63;
   assign err_credit_next = err_credit - 2'(err_taken) + 2'(pair_deliver);
 
-  always_ff @(posedge clk or negedge rst_n) begin
+  always_ff @(posedge error_clk or negedge rst_n) begin
     if (!rst_n) begin
       error_active <= 1'b0;
       error_loaded <= '0;
@@ -905,7 +990,19 @@ module aec_seq #(
     end
   end
 
-  always_ff @(posedge clk or negedge rst_n) begin
+  // Clock the read engine while it has a read to issue or in flight
+  // The tags follow read_purpose and read_index, which change only at a read
+  // start or issue, and settle three cycles later while read_active holds.
+  logic read_clk;
+
+  aec_clock_gate gate_read (
+    .clk         (clk),
+    .enable      (read_start | read_active | !rst_n),
+    .test_enable (scan_en),
+    .gated_clk   (read_clk)
+  );
+
+  always_ff @(posedge read_clk or negedge rst_n) begin
     if (!rst_n) begin
       read_active <= 1'b0;
       read_index <= '0;
@@ -947,7 +1044,7 @@ module aec_seq #(
     end
   end
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge read_clk) begin
     if (read_issue) begin
       rd_bank <= read_bank;
       rd_spectrum <= read_purpose inside {READ_DELAY, READ_WEIGHT, READ_ERROR};
@@ -959,7 +1056,16 @@ module aec_seq #(
 
   // Hand the read data on
   // Tag 2 lines up with the read data of the transform.
-  always_ff @(posedge clk or negedge rst_n) begin
+  logic term_load;
+  logic estimate_load;
+  logic copy_load;
+  logic word_clk;
+
+  assign term_load = tag_valid[2] && tag_purpose[2] == READ_TERM;
+  assign estimate_load = tag_valid[2] && tag_purpose[2] == READ_ESTIMATE;
+  assign copy_load = tag_valid[2] && tag_purpose[2] == READ_COPY;
+
+  always_ff @(posedge read_clk or negedge rst_n) begin
     if (!rst_n) begin
       dw_valid <= 1'b0;
       e_valid <= '0;
@@ -971,7 +1077,14 @@ module aec_seq #(
     end
   end
 
-  always_ff @(posedge clk) begin
+  aec_clock_gate gate_word (
+    .clk         (clk),
+    .enable      (tag_valid[2] | !rst_n),
+    .test_enable (scan_en),
+    .gated_clk   (word_clk)
+  );
+
+  always_ff @(posedge word_clk) begin
     if (tag_valid[2]) begin
       word_re <= rd_re0;
       word_im <= rd_im0;
@@ -993,7 +1106,16 @@ module aec_seq #(
   assign err_keep = error_active && err_valid;
   assign pair_deliver = term_count != 2'd0 && err_count != 2'd0 && pair_space == 2'd0;
 
-  always_ff @(posedge clk or negedge rst_n) begin
+  // Clock the error requests and the pairing while a pair can still form
+  aec_clock_gate gate_error (
+    .clk         (clk),
+    .enable      (error_start | error_active | err_req | term_load | (|term_count) | (|err_count) | (|pair_space)
+                  | term_valid | !rst_n),
+    .test_enable (scan_en),
+    .gated_clk   (error_clk)
+  );
+
+  always_ff @(posedge error_clk or negedge rst_n) begin
     if (!rst_n) begin
       term_count <= '0;
       err_write <= 1'b0;
@@ -1015,7 +1137,7 @@ module aec_seq #(
         pair_sent <= pair_sent + 7'd1;
         pair_space <= 2'd3;
       end
-      if (tag_valid[2] && tag_purpose[2] == READ_TERM) begin
+      if (term_load) begin
         term_count <= 2'd2;
       end else if (pair_deliver) begin
         term_count <= term_count - 2'd1;
@@ -1030,13 +1152,44 @@ module aec_seq #(
     end
   end
 
-  always_ff @(posedge clk) begin
-    if (tag_valid[2] && tag_purpose[2] == READ_TERM) begin
+  logic term_pair_clk;
+  logic error_queue_clk;
+  logic pair_clk;
+
+  aec_clock_gate gate_term_pair (
+    .clk         (clk),
+    .enable      (term_load | !rst_n),
+    .test_enable (scan_en),
+    .gated_clk   (term_pair_clk)
+  );
+
+  always_ff @(posedge term_pair_clk) begin
+    if (term_load) begin
       term_pair <= {rd_im1, rd_re1, rd_im0, rd_re0};
     end
+  end
+
+  aec_clock_gate gate_error_queue (
+    .clk         (clk),
+    .enable      (err_keep | !rst_n),
+    .test_enable (scan_en),
+    .gated_clk   (error_queue_clk)
+  );
+
+  always_ff @(posedge error_queue_clk) begin
     if (err_keep) begin
       err_queue[err_write] <= err_value;
     end
+  end
+
+  aec_clock_gate gate_pair (
+    .clk         (clk),
+    .enable      (pair_deliver | !rst_n),
+    .test_enable (scan_en),
+    .gated_clk   (pair_clk)
+  );
+
+  always_ff @(posedge pair_clk) begin
     if (pair_deliver) begin
       term_re <= term_count == 2'd2 ? term_pair[19:0] : term_pair[59:40];
       term_im <= term_count == 2'd2 ? term_pair[39:20] : term_pair[79:60];
@@ -1065,7 +1218,17 @@ module aec_seq #(
   assign est_half = est_popped[6];
   assign est_take = est_req && est_ready;
 
-  always_ff @(posedge clk or negedge rst_n) begin
+  logic estimate_clk;
+  logic estimate_queue_clk;
+
+  aec_clock_gate gate_estimate (
+    .clk         (clk),
+    .enable      (block_start | estimate_load | (|est_count) | !rst_n),
+    .test_enable (scan_en),
+    .gated_clk   (estimate_clk)
+  );
+
+  always_ff @(posedge estimate_clk or negedge rst_n) begin
     if (!rst_n) begin
       est_count <= '0;
       est_write <= 1'b0;
@@ -1084,15 +1247,22 @@ module aec_seq #(
           est_read <= !est_read;
         end
       end
-      if (tag_valid[2] && tag_purpose[2] == READ_ESTIMATE) begin
+      if (estimate_load) begin
         est_write <= !est_write;
       end
-      est_count <= est_count + 2'(tag_valid[2] && tag_purpose[2] == READ_ESTIMATE) - 2'(est_take && est_upper);
+      est_count <= est_count + 2'(estimate_load) - 2'(est_take && est_upper);
     end
   end
 
-  always_ff @(posedge clk) begin
-    if (tag_valid[2] && tag_purpose[2] == READ_ESTIMATE) begin
+  aec_clock_gate gate_estimate_queue (
+    .clk         (clk),
+    .enable      (estimate_load | !rst_n),
+    .test_enable (scan_en),
+    .gated_clk   (estimate_queue_clk)
+  );
+
+  always_ff @(posedge estimate_queue_clk) begin
+    if (estimate_load) begin
       est_queue[est_write] <= {rd_im1, rd_re1, rd_im0, rd_re0};
     end
   end
@@ -1108,7 +1278,19 @@ module aec_seq #(
     endcase
   end
 
-  always_ff @(posedge clk or negedge rst_n) begin
+  logic load_any;
+  logic load_clk;
+
+  assign load_any = (window_active && basis_valid) || zero_active || (error_active && err_valid) || copy_load;
+
+  aec_clock_gate gate_load (
+    .clk         (clk),
+    .enable      (load_any | (|ld_en) | !rst_n),
+    .test_enable (scan_en),
+    .gated_clk   (load_clk)
+  );
+
+  always_ff @(posedge load_clk or negedge rst_n) begin
     if (!rst_n) begin
       ld_en <= 2'b00;
     end else begin
@@ -1119,13 +1301,13 @@ module aec_seq #(
         ld_en <= 2'b11;
       end else if (error_active && err_valid) begin
         ld_en <= 2'b01;
-      end else if (tag_valid[2] && tag_purpose[2] == READ_COPY) begin
+      end else if (copy_load) begin
         ld_en <= 2'b11;
       end
     end
   end
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge load_clk) begin
     if (window_active && basis_valid) begin
       ld_bank <= window_bank;
       ld_index <= {window_loaded, 1'b0};
@@ -1140,7 +1322,7 @@ module aec_seq #(
       ld_bank <= 1'b1;
       ld_index <= {1'b1, error_loaded};
       ld_re0 <= {err_value, 4'd0};
-    end else if (tag_valid[2] && tag_purpose[2] == READ_COPY) begin
+    end else if (copy_load) begin
       ld_bank <= 1'b1;
       ld_index <= tag_index[2];
       ld_re0 <= rd_re0;
@@ -1301,10 +1483,12 @@ module aec_seq #(
 
   // Gate the unit clocks
   // Every unit with SRAMs runs during a clear and during BIST, and in phase B
-  // only the lane of the current channel runs.
+  // only the lane of the current channel runs. The basis runs only while a
+  // window loads, because its input changes only with win_valid and its
+  // pipeline has emptied when window_active falls.
   always_comb begin
     enable_samples = bist_phase;
-    enable_basis = phase_a;
+    enable_basis = window_active;
     enable_fft = phase_a || phase_b;
     enable_delay = phase_a || phase_b || bist_phase || state == CLEAR;
     enable_coef = phase_b || state == CLEAR || coef_clear;

@@ -3,6 +3,7 @@
 module aec_sram_512x64 (
   input  logic        clk,
   input  logic        rst_n,
+  input  logic        scan_en,
   input  logic        rd_en,
   input  logic [8:0]  rd_addr,
   input  logic        wr_en,
@@ -30,11 +31,27 @@ module aec_sram_512x64 (
   logic        read_pending;
   logic [63:0] macro_dout;
   logic        mismatch;
+  logic        bist_change;
+  logic        bist_clk;
+  logic        read_clk;
+
+  // Clock the BIST registers only when the bus changes or the check acts
+  // The bus rests while no BIST runs, so these registers would otherwise be
+  // clocked in every functional cycle for nothing.
+  assign bist_change = {bist_en, bist_rd, bist_wr, bist_addr, bist_pattern, bist_check, bist_clear}
+                    != {bist_en_q, bist_rd_q, bist_wr_q, bist_addr_q, bist_pattern_q, bist_check_q, bist_clear_q};
+
+  aec_clock_gate gate_bist (
+    .clk         (clk),
+    .enable      (bist_change | bist_clear_q | bist_check_q | !rst_n),
+    .test_enable (scan_en),
+    .gated_clk   (bist_clk)
+  );
 
   // Register the BIST bus beside the macro
   // The bus spans the die, so every BIST signal acts one cycle after the bus
   // carries it, and the read-to-check distance stays two cycles.
-  always_ff @(posedge clk or negedge rst_n) begin
+  always_ff @(posedge bist_clk or negedge rst_n) begin
     if (!rst_n) begin
       bist_en_q      <= 1'b0;
       bist_rd_q      <= 1'b0;
@@ -87,7 +104,14 @@ module aec_sram_512x64 (
   end
 
   // Load the pin register only after a read
-  always_ff @(posedge clk) begin
+  aec_clock_gate gate_read (
+    .clk         (clk),
+    .enable      (read_pending | !rst_n),
+    .test_enable (scan_en),
+    .gated_clk   (read_clk)
+  );
+
+  always_ff @(posedge read_clk) begin
     if (read_pending) begin
       rd_data <= macro_dout;
     end
@@ -96,7 +120,7 @@ module aec_sram_512x64 (
   // Compare with the pattern
   assign mismatch = rd_data != {64{bist_pattern_q}};
 
-  always_ff @(posedge clk or negedge rst_n) begin
+  always_ff @(posedge bist_clk or negedge rst_n) begin
     if (!rst_n) begin
       bist_fail <= 1'b0;
     end else if (bist_clear_q) begin

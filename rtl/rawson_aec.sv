@@ -227,6 +227,7 @@ module rawson_aec #(
   aec_mbist u_mbist (
     .clk          (clk),
     .rst_n        (core_rst_n),
+    .scan_en      (scan_en),
     .trst_n       (trst_n),
     .start_toggle (start_toggle),
     .bist_request (bist_request),
@@ -347,6 +348,7 @@ module rawson_aec #(
   ) u_seq (
     .clk                 (seq_clk),
     .rst_n               (core_rst_n),
+    .scan_en             (scan_en),
     .clock_request       (seq_request),
     .enable_samples      (enable_samples),
     .enable_basis        (enable_basis),
@@ -570,6 +572,7 @@ module rawson_aec #(
   aec_delay u_delay (
     .clk          (delay_clk),
     .rst_n        (core_rst_n),
+    .scan_en      (scan_en),
     .dw_valid     (dw_valid),
     .dw_term      (dw_term),
     .dw_slot      (dw_slot),
@@ -616,6 +619,7 @@ module rawson_aec #(
     ) u_lane (
       .clk            (lane_clk),
       .rst_n          (core_rst_n),
+      .scan_en        (scan_en),
       .step_valid     (step_valid),
       .step_lane      (step_lane),
       .step_mode      (step_mode),
