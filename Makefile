@@ -245,6 +245,41 @@ route-image: $(FLOW_DIR)/routed.png
 $(FLOW_DIR)/routed.png: $(FINAL_DEF) scripts/place_image.tcl
 	QT_QPA_PLATFORM=offscreen PLACED_DEF=$(FINAL_DEF) IMAGE=$@ HIDDEN_LAYERS="Metal1 TopMetal1" $(OPENROAD) -exit scripts/place_image.tcl
 
+# Unit benches
+# The unit bench scripts of tb/unit name their design files one by one and
+# predate the clock gates inside the lanes, the delay lines, the memory BIST
+# and the SRAM wrappers. Each is run from a copy in the build folder with the
+# clock gate wrapper, and for the lanes the cell models, added to its list.
+UNIT_BUILD := build/unit
+
+.PHONY: unit-benches
+
+unit-benches:
+	@mkdir -p $(UNIT_BUILD)/scripts
+	@sed -e 's|^root=.*|root="$(CURDIR)"|' -e 's|^\(    tb_mbist)  *echo \)|\1aec_clock_gate |' \
+	  tb/unit/run_unit.sh > $(UNIT_BUILD)/scripts/run_unit.sh
+	@sed -e 's|^root=.*|root="$(CURDIR)"|' \
+	  -e 's|^macro=(\(.*\))$$|macro=(\1 --timescale 1ns/1ps "$$root/rtl/aec_clock_gate.sv" "$$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_stdcell/verilog/sg13g2_udp.v" "$$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_stdcell/verilog/sg13g2_stdcell.v")|' \
+	  tb/unit/run_lanes.sh > $(UNIT_BUILD)/scripts/run_lanes.sh
+	@grep -q 'tb_mbist) *echo aec_clock_gate' $(UNIT_BUILD)/scripts/run_unit.sh \
+	  && grep -q 'aec_clock_gate.sv' $(UNIT_BUILD)/scripts/run_lanes.sh \
+	  || { echo "unit benches: the file lists of tb/unit could not be extended"; exit 1; }
+	BUILD_DIR=$(CURDIR)/$(UNIT_BUILD) sh $(UNIT_BUILD)/scripts/run_unit.sh
+	bash $(UNIT_BUILD)/scripts/run_lanes.sh $(UNIT_BUILD)/lanes 3
+	bash tb/unit/run_transform.sh $(UNIT_BUILD)/transform
+
+# TAP reset alone in the filter pass, after a BIST run
+# Each target builds the testbench with tests/tap_reset/tap_reset_run.sv
+# bound into it (about 5 minutes with 3 jobs) and runs it (about 20 s).
+# tap-reset-fault passes only when the run fails on the BIST clock gate fault.
+.PHONY: tap-reset tap-reset-fault
+
+tap-reset:
+	tests/tap_reset/run.sh
+
+tap-reset-fault:
+	tests/tap_reset/run.sh --fault
+
 # Release 1.0
 # The layout of release 1.0, rebuilt from its commit in a folder of its own:
 # the start of the drop-in comparison of release 1.1 (pins, pin order,
