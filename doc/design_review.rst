@@ -2,7 +2,10 @@ Design review
 =============
 
 The plan was reviewed against the requirements before design work began,
-and a second set of cases was raised later against the plan. Each row gives
+and a second set of cases was raised later against the plan. The rows P1 to
+P5 are the findings on the release 1.1 plan for burst power, and G1 to G10
+come from a review of its clock gating plan and RTL against the requirements
+and the specification. Each row gives
 the failing case, its severity, the fix that the specification now carries,
 and the test or run that covers it. The status column says whether that test
 or run has been done and what it showed.
@@ -244,3 +247,144 @@ or run has been done and what it showed.
        fail on the RTL before the change, none after. The sign-off's
        mutant check, which runs the bench on the RTL as synthesis reads
        it.
+   * - P1
+     - The first release 1.1 plan stopped the register file's clock in the
+       filter pass. The FREEZE ECO clocks its bit from the CTRL flip-flops'
+       own leaf, which must reach ``clk`` through buffers alone, and gating
+       CTRL by its write enable removes the hold multiplexer that the ECO
+       stage looks for.
+     - high
+     - The register file, the APB slave and the TAP stay on the
+       free-running clocks. The ECO configuration's exceptions follow the
+       spares that the stage chose on the new placement.
+     - The ECO stage and the ECO's whole sign-off run on the 1.1 base, with
+       its frozen check. Status: not yet run on the 1.1 base.
+   * - P2
+     - With the register file's clock off through the filter pass (about
+       4,000 cycles), a STATUS poll is acknowledged only after the pass,
+       over 1,500 ``pclk`` cycles, against the testbench's limit of 32.
+     - high
+     - As P1.
+     - The locked workload run on the 1.1 RTL and netlists. Status: all 8
+       bench runs pass on the 1.1 RTL with 1.0's figures; the netlist runs
+       come with the whole sign-off run, not yet run.
+   * - P3
+     - After a BIST run the start toggle rests at 1. ``trst_n`` alone in
+       the filter pass clears it while a gated BIST unit has no clock, so
+       the toggle detector sees the change later and starts March C-, which
+       overwrites every SRAM after phase B.
+     - high
+     - The memory BIST's synchronizers, toggle detection and request stay
+       on ``clk``. Only the March engine, its bus and its run report are
+       gated, by ``state != IDLE``.
+     - ``make tap-reset``: the locked bench's BIST run with the workload,
+       and ``trst_n`` pulsed alone in block 2's filter pass. Status: passes
+       on the 1.1 RTL (450 outputs, no BIST request, coefficients as the
+       model's). ``make tap-reset-fault`` puts the whole BIST unit behind a
+       gate closed in phases A and B, and the run fails with a BIST run
+       after the pulse, as it must.
+   * - P4
+     - The transform engine's bank words and the sample rings were already
+       gated, so the first list of measures (basis, BIST, lanes) reached at
+       best about 80.3 mW.
+     - medium
+     - The lanes' pipelines get enables from their valid bits, the
+       sequencer's and delay lines' idle groups are gated, the SRAM
+       wrappers' read and BIST registers are gated, and the clock tree is
+       built with smaller leaf drivers.
+     - The sign-off's power check in the burst window with a split by unit
+       before and after (runs/, Burst power). Status: 94.71 mW on 1.0,
+       64.00 mW on the first 1.1 layout.
+   * - P5
+     - The ten supply taps are configuration sources and TopMetal2 straps,
+       not DEF pins, so a moved tap passes the [frozen] table.
+     - low
+     - ``scripts/check_taps.py`` compares the straps and the feed points
+       with release 1.0's.
+     - ``make check-taps`` in CI and make signoff, and
+       ``make check-taps-test``. Status: passes on the 1.1 base and fails on
+       a tap moved 10 um and on a strap moved 4 um.
+   * - G1
+     - Each SRAM wrapper's BIST gate compares the unregistered BIST bus,
+       which spans the die, with the wrapper's copy, in five to six levels.
+       A far wrapper whose gate enable misses its setup skips a bus change,
+       and the March test passes or fails falsely.
+     - medium
+     - The enable is timed as a gating check at sign-off. Dropping the gate
+       would cost 0.04 mW and is the fallback if the check fails.
+     - The sign-off's slack check (gating checks at every corner) and the
+       memory BIST run on the final netlist. Status: the slack check passed
+       on the first 1.1 layout; the BIST netlist run is not yet run.
+   * - G2
+     - The lanes' update gate takes ``e_valid``, ``cw_valid`` and
+       ``clear_en`` from the sequencer in the middle channel, and the core
+       reset now reaches about 70 more gate enables, against a gate clock
+       that arrives early.
+     - medium
+     - Timed as gating checks, and the core reset is built as a tree.
+     - The sign-off's slack check in both modes. Status: passed on the
+       first 1.1 layout with setup slack +0.520 ns and hold +0.044 ns.
+   * - G3
+     - The tree builder's sink slew setting (250 ps) did not match the
+       specification (200 ps), and smaller leaves leave the metal-only ECO
+       less slew margin on the CTRL leaf that it extends.
+     - medium
+     - The specification now states both settings. The ECO's clock and
+       electrical figures decide the margin.
+     - The ECO stage on the 1.1 base and its sign-off clocks and electrical
+       checks. Status: not yet run.
+   * - G4
+     - The specification said that every register of a gated group keeps
+       1.0's value in every cycle, but several registers that drive SRAM
+       address and data pins or results hold where 1.0's changed.
+     - medium
+     - The specification now states the rule as loads in every cycle whose
+       value is later read, and lists the registers that differ.
+     - A comparison of the gated design with one whose gates are forced
+       open, cycle by cycle at the ports and SRAM writes. Status: not
+       written; the locked bench, which checks every output and every
+       block's coefficients against the model, passes.
+   * - G5
+     - The specification gave BIST as a reason for ``scan_en`` on the
+       gates, but BIST runs with ``scan_en`` low.
+     - low
+     - Corrected in the specification.
+     - The bench's ``mbist`` run. Status: passes on the 1.1 RTL.
+   * - G6
+     - The ``coef_loaded`` term of each lane's coefficient gate is the only
+       reload only at LANES = 4 with ADAPT_EN off and A2 or A3 written
+       between blocks, which no run covers, and its mutant is equivalent at
+       LANES = 2.
+     - low
+     - None in the RTL.
+     - A run at LANES = 4 with ADAPT_EN off and a coefficient write between
+       blocks. Status: not written.
+   * - G7
+     - Several gated pulses (``bist_end``, ``dw_valid``, ``e_valid``,
+       ``cw_valid`` and the sequencer's control pulses) fall only because
+       their gate stays open one cycle longer. A later change could leave a
+       pulse high.
+     - low
+     - None in the RTL.
+     - Assertions that each such pulse is never high two cycles in a row.
+       Status: not written.
+   * - G8
+     - Inner load conditions now equal their gate's enable, so their
+       mutants cannot be seen at the ports and the hold multiplexers become
+       untestable.
+     - low
+     - Survivors are listed with their reason.
+     - The sign-off's mutant check on the 1.1 RTL. Status: see the README.
+   * - G9
+     - The memory BIST sets DONE one cycle before the last fail flags
+       reach its report, so a Capture-DR in that cycle can read DONE with a
+       fail bit missing. Release 1.0 has the same behaviour.
+     - low
+     - Not fixed in release 1.1.
+     - A TAP poll swept across the end of a run with a fault that only the
+       last read sees. Status: not written.
+   * - G10
+     - The design review record had no rows for the release 1.1 findings.
+     - low
+     - These rows.
+     - None needed.

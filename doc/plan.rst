@@ -534,6 +534,125 @@ none. Metal fill on Metal2 to TopMetal2 goes into the GDS alone, within the
 kit's global and 800 um window densities; Activ, GatPoly and Metal1 reach
 theirs from the cells and the decap.
 
+Clock gating in the filter pass
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Release 1.1 takes at most 80.0 mW in the burst window, against 94.7 mW for
+release 1.0, at the same clock, function and footprint. In 1.0 the clock
+network took about 70% of that window's power, and 12,091 scan flip-flops
+that never change in the window took 27.6 mW. Release 1.1 therefore gates
+register groups inside the units, behind the unit gates, and builds the
+clock tree with smaller leaf drivers.
+
+Every gate is an ``aec_clock_gate`` with ``scan_en`` on its test enable, so
+that scan shift clocks every register as before. Memory BIST runs with
+``scan_en`` low, so the BIST registers of the SRAM wrappers are clocked by
+their own gate, whose enable sees every change of the BIST bus. Each enable
+is also asserted while the core is in reset, as for the unit gates. A gated
+register loads in every cycle whose value is later read, so the ports, the
+results and every SRAM write are those of 1.0 in every cycle. Registers
+whose value is not read in a cycle can hold another value than in 1.0 then:
+the lanes' weight write address and data, ``shifted``, ``coef2``, ``coef3``
+and the result registers, and the delay lines' write address and data. An
+SRAM ignores its address and data without a write, and a result is taken
+only with ``y_valid``. Most enables come from registers or two to three
+levels of logic after them. The lanes' update gate also takes ``e_valid``,
+``cw_valid`` and ``clear_en`` from the sequencer, and the wrappers' BIST gate
+compares the unregistered BIST bus, so these enables are timed as gating
+checks at sign-off.
+
+The expected savings below take each gated flip-flop's power in 1.0's burst
+window, less about 0.8 uW that a flip-flop keeps behind a closed gate, and,
+for the lanes, 1.1 uW a flip-flop of leaf buffers that stop. A closed gate
+takes about 2 uW.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 20 40 10 14
+
+   * - Unit
+     - Gate
+     - Enable
+     - Sinks
+     - Saving (mW)
+   * - each lane
+     - ``gate_block``
+     - the latch of the block's coefficients and step sizes
+     - 100
+     - 0.58
+   * - each lane
+     - ``gate_coef``
+     - stage 3 differs from stage 4 in mode or channel, or the coefficients
+       were latched in the cycle before
+     - 32
+     - 0.19
+   * - each lane
+     - ``gate_update``
+     - a valid ENERGY or UPDATE step in stages 1 to 9, an error bin word, the
+       divider running or starting, a gain load, the clear, a constrained
+       write or a write-back pending
+     - 515
+     - 2.95
+   * - each lane
+     - ``gate_result``
+     - the next ``y_valid``
+     - 46
+     - 0.21
+   * - every 512x64 SRAM wrapper (22)
+     - ``gate_read``
+     - ``read_pending``
+     - 64
+     - 2.8 a lane
+   * - every 512x64 SRAM wrapper (22)
+     - ``gate_bist``
+     - a change on the BIST bus, or a check or clear in the registered bus
+     - 17
+     - 0.04
+   * - sequencer
+     - 13 gates
+     - the estimate queue, term pairs, read engine, pair outputs, read word,
+       load port, block count, error requests, error queue, clear and BIST
+       control, window, estimate control and zero fill, each on its own
+       start and busy bits
+     - 622
+     - 2.94
+   * - basis generator
+     - ``gate_basis`` (unit gate)
+     - the sequencer's ``window_active`` instead of all of phase A
+     - 195
+     - 0.92
+   * - delay lines
+     - ``gate_even``, ``gate_write``
+     - an even bin word of the delay write, and the clear or a delay write
+     - 111
+     - 0.53
+   * - memory BIST
+     - ``gate_engine``
+     - ``state != IDLE``, the first idle cycle after a run, or the grant
+     - 61
+     - 0.29
+
+The estimate is about 21 mW for the registers, which with the gates' own
+power leaves about 75 mW. The multiply-accumulate pipeline of each lane, the
+step generator, the delay lines' read pipeline and the broadcast stay on
+their unit clocks, because every one of their registers changes in the
+filter pass.
+The register file, the APB slave and the TAP stay on the free-running clocks.
+CTRL's flip-flops clock the FREEZE ECO's bit from their own leaf, and an APB
+read in the filter pass must end within six ``pclk`` cycles. The memory
+BIST's synchronizers, its toggle detection and its request stay on ``clk``
+too, so that ``trst_n`` alone in the filter pass is seen at once and leaves
+no stale toggle that could start a BIST run later.
+
+The clock tree keeps at most eight loads on a driver, since the kit's fanout
+limit holds on clock nets too. The tree builder aims at 250 ps of slew at the
+register clock pins and 200 ps inside the tree at the slow corner, which
+gives at most about 110 ps at the typical corner against the limit of
+150 ps, so that the leaves can be driven by ``sg13g2_buf_2`` and ``buf_4``
+instead of ``buf_8`` and ``buf_16``. A register more than 400 um from its
+leaf driver gets a buffer of its own beside it. The SRAM clock leads stay as
+above.
+
 ECO
 ---
 
