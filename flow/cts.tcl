@@ -20,7 +20,8 @@ puts "clock tree: [dict size $srams] SRAM clock pins taken off the tree"
 
 # Build the trees of clk, pclk and tck
 clock_tree_synthesis -sink_clustering_size $cts_cluster_size \
-  -max_sink_slew $cts_max_sink_slew -max_skew $cts_max_skew
+  -max_sink_slew $cts_max_sink_slew -max_slew $cts_max_slew -max_skew $cts_max_skew \
+  -buf_list $cts_buffers
 set ::clock_tree_built 1
 estimate_parasitics -placement
 
@@ -254,6 +255,70 @@ if {$split_count} {
   estimate_parasitics -placement
 }
 puts "clock tree: $split_count leaf copies for $split_registers registers across the SRAMs, $split_removed leaves left empty and removed"
+
+# Buffer the far registers of a leaf
+# A register whose unit neighbours all sit behind clock gates can be
+# clustered with a leaf far away: one SRAM wrapper's read flag hung 1,423 um
+# from its leaf, with 171 ps of slew at the typical corner. Registers beyond
+# the reach get a small buffer of their own beside them, on the leaf's net.
+set far_count 0
+set far_registers 0
+set far_master [[ord::get_db] findMaster $cts_far_buffer]
+foreach net [$block getNets] {
+  if {[$net getSigType] ne "CLOCK"} {
+    continue
+  }
+  set driver {}
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} {
+      set driver $iterm
+    }
+  }
+  if {$driver eq {} || ![string match clkbuf_* [[$driver getInst] getName]]} {
+    continue
+  }
+  lassign [iterm_center $driver] x0 y0
+  set far {}
+  foreach load [$net getITerms] {
+    if {![$load isInputSignal] || ![string match sg13g2_*df* [[[$load getInst] getMaster] getName]]} {
+      continue
+    }
+    lassign [iterm_center $load] x1 y1
+    if {abs($x1 - $x0) + abs($y1 - $y0) > $cts_leaf_reach * $dbu} {
+      lappend far $load
+    }
+  }
+  if {![llength $far]} {
+    continue
+  }
+  set sum_x 0
+  set sum_y 0
+  foreach load $far {
+    lassign [iterm_center $load] x y
+    incr sum_x $x
+    incr sum_y $y
+  }
+  set name clkbuf_far_$far_count
+  set buffer [odb::dbInst_create $block $far_master $name]
+  $buffer setLocation [expr {$sum_x / [llength $far]}] [expr {$sum_y / [llength $far]}]
+  $buffer setPlacementStatus PLACED
+  [$buffer findITerm A] connect $net
+  set branch [odb::dbNet_create $block ${name}_net]
+  $branch setSigType CLOCK
+  [$buffer findITerm X] connect $branch
+  foreach load $far {
+    $load disconnect
+    $load connect $branch
+  }
+  incr far_count
+  incr far_registers [llength $far]
+}
+if {$far_count} {
+  global_connect
+  detailed_placement
+  estimate_parasitics -placement
+}
+puts "clock tree: $far_count buffers for $far_registers registers beyond $cts_leaf_reach um of their leaf"
 
 # Give each SRAM a copy of its unit's clock gate beside its clock pin, fed
 # from an early branch of the free-running tree

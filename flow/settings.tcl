@@ -141,6 +141,13 @@ set spare_reach 100.0
 set spare_margin 10.0
 set spare_sample_step 10.0
 
+# Reset tree
+# The core reset leaves its synchronizer through the scan bypass and is built
+# as a tree before repair, so that repair does not string its loads in a chain.
+set reset_synchronizer u_core_reset.stage2_q*
+set reset_tree_fanout 8
+set reset_tree_masters {sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_16}
+
 # Clock tree
 # The kit's fanout limit of 8 binds the leaves of the tree too, and the
 # branches that the SRAM clock wires start from. Each SRAM clock pin gets its
@@ -154,14 +161,22 @@ set spare_sample_step 10.0
 # 1.154 ns for an aim of 1.0 on the first layout at the fixed outline). Hold is
 # repaired to a margin of 0.05 ns, since the estimates follow the extraction
 # rules.
-# Sign-off holds register clock pins to 150 ps of slew at the typical corner,
-# and the tree aims at that at the slow corner too, since the wire sets the
-# slew at a leaf. A limit of 100 um on the span of a leaf's registers split
-# the clock gates' sparse groups and took the tree from 3,700 to 8,256 cells,
-# so the leaves that straddle an SRAM row are split after the tree instead.
+# Sign-off holds register clock pins to 150 ps of slew at the typical corner.
+# The leaves aim at 200 ps at the slow corner, which comes to about 105 ps at
+# typical on the routed design, so that they can be driven by buf_2 and buf_4
+# (at the kit's own slew the leaves took buf_8 and buf_16, and most of the
+# tree's power). The buffer list keeps inverters out, since a mixed tree gave
+# register pins whose clock paths differ in 18 cells. A limit of 100 um on the
+# span of a leaf's registers split the clock gates' sparse groups and took
+# the tree from 3,700 to 8,256 cells, so the leaves that straddle an SRAM row
+# are split after the tree instead.
 set cts_cluster_size 8
-set cts_max_sink_slew 0.15
+set cts_max_sink_slew 0.25
+set cts_max_slew 0.2
+set cts_buffers {sg13g2_buf_1 sg13g2_buf_2 sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_16}
 set clock_fanout_limit 8
+set cts_leaf_reach 400.0
+set cts_far_buffer sg13g2_buf_4
 set cts_max_skew 0.15
 set sram_clock_lead 1.0
 set sram_clock_route_growth 0.15
