@@ -526,6 +526,7 @@ signoff-eco-checks:
 	-$(CHECK) xor $(MAKE) xor
 	-$(CHECK) xor_test $(MAKE) xor-test
 	-$(CHECK) taps_eco $(MAKE) check-taps-eco
+	-$(CHECK) eco_spares $(PYTHON) scripts/check_eco_spares.py $(ECO_DIR)/12_freeze.log $(SIGNOFF_ECO_CONFIG)
 	-$(CHECK) views $(MAKE) views
 
 signoff-runs:

@@ -259,8 +259,10 @@ puts "clock tree: $split_count leaf copies for $split_registers registers across
 # Buffer the far registers of a leaf
 # A register whose unit neighbours all sit behind clock gates can be
 # clustered with a leaf far away: one SRAM wrapper's read flag hung 1,423 um
-# from its leaf, with 171 ps of slew at the typical corner. Registers beyond
-# the reach get a small buffer of their own beside them, on the leaf's net.
+# from its leaf, with 171 ps of slew at the typical corner. Each register
+# beyond the reach gets a small buffer of its own beside it, on the leaf's
+# net, since a shared buffer at the centre of far registers 1,200 um apart
+# left 188 ps at one of them.
 set far_count 0
 set far_registers 0
 set far_master [[ord::get_db] findMaster $cts_far_buffer]
@@ -288,29 +290,20 @@ foreach net [$block getNets] {
       lappend far $load
     }
   }
-  if {![llength $far]} {
-    continue
-  }
-  set sum_x 0
-  set sum_y 0
   foreach load $far {
     lassign [iterm_center $load] x y
-    incr sum_x $x
-    incr sum_y $y
-  }
-  set name clkbuf_far_$far_count
-  set buffer [odb::dbInst_create $block $far_master $name]
-  $buffer setLocation [expr {$sum_x / [llength $far]}] [expr {$sum_y / [llength $far]}]
-  $buffer setPlacementStatus PLACED
-  [$buffer findITerm A] connect $net
-  set branch [odb::dbNet_create $block ${name}_net]
-  $branch setSigType CLOCK
-  [$buffer findITerm X] connect $branch
-  foreach load $far {
+    set name clkbuf_far_$far_count
+    set buffer [odb::dbInst_create $block $far_master $name]
+    $buffer setLocation $x $y
+    $buffer setPlacementStatus PLACED
+    [$buffer findITerm A] connect $net
+    set branch [odb::dbNet_create $block ${name}_net]
+    $branch setSigType CLOCK
+    [$buffer findITerm X] connect $branch
     $load disconnect
     $load connect $branch
+    incr far_count
   }
-  incr far_count
   incr far_registers [llength $far]
 }
 if {$far_count} {
