@@ -262,7 +262,10 @@ puts "clock tree: $split_count leaf copies for $split_registers registers across
 # from its leaf, with 171 ps of slew at the typical corner. Each register
 # beyond the reach gets a small buffer of its own beside it, on the leaf's
 # net, since a shared buffer at the centre of far registers 1,200 um apart
-# left 188 ps at one of them.
+# left 188 ps at one of them. The smallest buffer keeps the leaf's load
+# below that of the register it replaces, since a buf_4 took one tree driver
+# 0.3 fF over its 300 fF limit.
+set cts_far_buffer sg13g2_buf_1
 set far_count 0
 set far_registers 0
 set far_master [[ord::get_db] findMaster $cts_far_buffer]

@@ -120,3 +120,28 @@ Not checked
 No proof was run. The trace comparison covers only the stimuli of the eight
 runs, and the reasons above carry the rest. The hand-mutated copies were not
 synthesized, and the fault run of the extra bench was not traced.
+
+Release 1.1 RTL
+---------------
+
+The sign-off's mutant check ran on the gated RTL of release 1.1 alone::
+
+    signoff run signoff/rawson_aec.toml --only mutants --out build/signoff/mutants_11
+
+It passed in 540 s: 29 of 30 caught over all modules (96.7%, bar 85%) and
+18 of 20 in control logic (90.0%, bar 70%), by the design's own bench. The
+draw is not the one of release 1.0, since the RTL changed. Three survived:
+
+.. code-block:: text
+
+   survivor 23 (all): rtl/aec_seq.sv:1492: u_seq.phase_b stuck at 1 in 'phase_a || phase_b', in the logic of u_seq.enable_fft
+   survivor 103 (control): rtl/aec_mbist.sv:152: u_mbist.element[1] inverted in 'MARCH: begin', in the logic of u_mbist.element
+   survivor 110 (control): rtl/aec_seq.sv:711: bit 0 of a constant inverted in 'if (hold == 6'd0) begin', in the logic of u_seq.hold
+
+Survivor 23 holds the transform engine's unit clock gate open outside
+phases A and B. The gate's registers then take clock edges in which they
+load nothing, so no output, register read or SRAM write can change, only
+the power of the idle time, which the workload run does not judge. It is
+the kind of survivor that design review finding G8 expects of gate enables.
+Survivors 103 and 110 were not traced by hand to the ports in this release;
+until they are, they stand as unexplained survivors.
