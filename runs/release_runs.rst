@@ -429,3 +429,62 @@ synchronizer at 3.018 ns and reaches ``u_samples.out_cancel[9]`` at
 8.639 ns through a multiplexer and 28 repair buffers in series, so its
 insertion delay there is 5.6 ns. The ECO's layout of release 1.0 was not
 put through this script.
+
+Worst paths of release 1.1
+--------------------------
+
+The same script ran on the sign-off's slack reports of the 1.1 base layout
+(commit 963ac45's layout, final DEF MD5 742a9b6f561a31009de4986dd9d043cf)::
+
+    signoff run signoff/rawson_aec.toml --only clocks,electrical,slack --out build/signoff/slack_11d
+
+Slack and electrical passed (39 of 39 and 19 of 19 items) with setup slack
++0.5806 ns and hold slack +0.0439 ns. The setup slack lies within 0.15 ns of
+release 1.0's +0.656 ns, by 0.075 ns. The worst setup path has moved from the
+lanes to the transform engine's butterfly, whose registers now sit deeper in
+the tree (3.240 ns launch against 2.611 ns for 1.0's worst path):
+
+.. code-block:: text
+
+   group      clk
+   startpoint u_fft.twiddle_sum[10]$_DFF_P_
+   endpoint   u_fft.partial_k3_high[27]$_DFF_P_
+   slack      +0.5806 ns
+   launch clock at u_fft.twiddle_sum[10]$_DFF_P_: 3.240 ns
+   capture clock at u_fft.partial_k3_high[27]$_DFF_P_: 10.860 ns
+   data arrival: 9.956 ns, 37 stages
+       0.478   3.719  u_fft.twiddle_sum[10]$_DFF_P_/Q (sg13g2_sdfrbpq_2)
+       0.338   4.795  u_fft._24690_/Y (sg13g2_nor2_1)
+       0.300   8.615  u_fft._40990_/Y (sg13g2_nor2b_2)
+       0.221   9.791  u_fft._41453_/X (sg13g2_a21o_2)
+       0.000   9.956  u_fft.partial_k3_high[27]$_DFF_P_/D (sg13g2_sdfrbpq_1)
+
+The worst hold path, in both modes at the fast corner, again ends at an
+SRAM's BIST input, now the write enable of a lane's weight SRAM:
+
+.. code-block:: text
+
+   group      clk
+   startpoint gen_lane[0].u_lane.gen_weight[3].u_weight.bist_wr_q$_DFF_PP0_
+   endpoint   gen_lane[0].u_lane.gen_weight[3].u_weight.u_macro
+   slack      +0.0439 ns
+   launch clock at gen_lane[0].u_lane.gen_weight[3].u_weight.bist_wr_q$_DFF_PP0_: 1.238 ns
+   capture clock at gen_lane[0].u_lane.gen_weight[3].u_weight.u_macro: 1.341 ns
+   data arrival: 1.481 ns, 4 stages
+       0.159   1.397  gen_lane[0].u_lane.gen_weight[3].u_weight.bist_wr_q$_DFF_PP0_/Q (sg13g2_sdfrbpq_1)
+       0.081   1.478  load_slew27232/X (sg13g2_buf_2)
+       0.003   1.481  gen_lane[0].u_lane.gen_weight[3].u_weight.u_macro/A_BIST_WEN (RM_IHPSG13_1P_512x64_c2_bm_bist)
+
+Core reset
+~~~~~~~~~~
+
+The core reset is now split by place into a tree of at most eight loads a
+buffer before repair (292 buffers over 2,038 reset pins), and repair may not
+touch its two lower levels. The worst recovery path, at a delay line's BIST
+address register, has +2.3326 ns against +1.0148 ns in 1.0. Its insertion
+delay from the synchronizer's output (3.419 ns) to the reset pin (7.459 ns)
+is 4.04 ns, against 5.62 ns in 1.0, through 15 buffers against 28. Repair
+still strings 11 buffers on the tree's top nets, which it was left free to
+buffer for their long wires, and one of these levels has a 1.0 ns stage
+(``reset_tree_242``, a ``buf_4`` driving its leaf group). A tree whose top
+levels are kept from repair as well is not built yet.
