@@ -58,6 +58,9 @@ Wrappers
    * - ``clk``, ``rst_n``
      - 1
      - clock and reset
+   * - ``scan_en``
+     - 1 (512x64 only)
+     - test enable of the read data and BIST bus clock gates
    * - ``rd_en``, ``rd_addr``
      - 1, 9 (8)
      - read request
@@ -154,6 +157,9 @@ owns 4 * CHANNELS weight SRAMs.
    * - step bus, ``bc_valid``, ``bc_x1_re`` ... ``bc_x3_im``
      - 16 each
      - steps and the broadcast terms
+   * - ``scan_en``
+     - 1
+     - test enable of the lane's inner clock gates and its weight SRAM wrappers
    * - ``coef_load``, ``coef_a2``, ``coef_a3``
      - 1, 16 x 4, 16 x 4
      - latch the a2 and a3 of the lane's channels, and ``mu_w`` and ``delta``
@@ -307,6 +313,10 @@ Delay lines
    * - ``clear_en``, ``clear_addr``, BIST bus, ``bist_fail``
      - 6 fail bits
      - as for the lanes
+   * - ``scan_en``
+     - 1
+     - test enable of the even word and write clock gates and of the SRAM
+       wrappers
 
 The bin word 2j of a term and slot must come before bin word 2j + 1 of the
 same term and slot, with no other even bin word between them. The SRAM word
@@ -421,6 +431,9 @@ parts into bank 1, then loads zeros at 64 to 127.
    * - ``status_ready``, ``status_busy``, ``status_bist``, ``overrun``
      - 1 each
      - STATUS bits, and a pulse for each skipped block
+   * - ``scan_en``
+     - 1
+     - test enable of the sequencer's group clock gates
    * - ``block_count``
      - 32
      - blocks whose phase B has ended since the last start-up clear
@@ -641,7 +654,10 @@ A write of CTRL.CLEAR while ``clear_request`` is high changes nothing, and
      - 26
      - from ``aec_mbist``, synchronized into ``tck`` and captured as MBIST_STATUS
 
-``aec_mbist`` runs on ``clk``.
+``aec_mbist`` runs on ``clk``. Its March engine, bus and run report sit
+behind a clock gate that is open while ``state != IDLE``, in the first idle
+cycle after a run and with the grant, and its synchronizers, toggle
+detection and request see every cycle.
 
 .. list-table::
    :header-rows: 1
@@ -652,6 +668,9 @@ A write of CTRL.CLEAR while ``clear_request`` is high changes nothing, and
    * - ``clk``, ``rst_n``
      - 1, 1
      - core clock and reset
+   * - ``scan_en``
+     - 1
+     - test enable of the March engine's clock gate
    * - ``trst_n``
      - 1
      - the TAP reset pin, read through a synchronizer as the TAP state
