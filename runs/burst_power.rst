@@ -83,3 +83,69 @@ net only. The lanes (2 x 6.1 mW), the sequencer (3.9 mW), the delay lines
 (2.2 mW), the basis generator (1.1 mW) and the memory BIST (0.4 mW) hold
 13.7 mW of flip-flops on open clocks. The register file, the APB slave and
 the TAP stay on the free-running clocks (design review P1 to P3).
+
+Release 1.1
+-----------
+
+Release 1.1 gates the register groups that hold in the window (the
+specification, Clock gating in the filter pass) and builds the clock tree
+with smaller leaf drivers. Its base layout of commit 963ac45 took
+64.09 mW in the whole sign-off run of that commit, against the target of
+80.0 mW, so no second or third measure was needed. The first layout with
+the same RTL and tree, before the far clock registers got buffers of their
+own, took 64.00 and 64.13 mW in two runs of the power check alone::
+
+    python3 scripts/power_split.py build/signoff/rawson_aec --label "1.1" --before build/signoff/power_1.0 --before-label "1.0"
+
+.. code-block:: text
+
+   Burst power in mW, 1.0 against 1.1
+   
+   group                                1.0         1.1   change
+   flip-flops                         46.01       25.20   -20.81
+   clock tree buffers                 21.50       11.87    -9.63
+   delay-line SRAMs                   13.32       13.32    +0.00
+   weight SRAMs                        5.07        4.54    -0.53
+   combinational logic                 4.07        3.86    -0.21
+   SRAM clock wires                    3.91        4.31    +0.40
+   clock gates                         0.65        0.81    +0.16
+   fill, decap and diodes              0.19        0.19    -0.00
+   spare cells                         0.00        0.00    +0.00
+   other SRAMs                         0.00        0.00    +0.00
+     flip-flops that hold             27.68       10.35   -17.33
+   total                              94.71       64.09   -30.62
+   
+   unit                         1.0         1.1   change
+   top                        27.86       18.40    -9.46
+   delay lines                17.31       15.24    -2.08
+   lane 1                     16.55        9.47    -7.08
+   lane 0                     16.50        9.43    -7.07
+   transform engine            8.68        8.57    -0.11
+   sequencer                   4.91        1.50    -3.41
+   basis generator             1.08        0.00    -1.08
+   register file               0.74        0.73    -0.01
+   sample rings                0.46        0.45    -0.01
+   memory BIST                 0.40        0.07    -0.33
+   APB slave                   0.18        0.18    +0.00
+   TAP                         0.05        0.05    -0.00
+   coefficient unit            0.00        0.00    +0.00
+
+The gated flip-flops saved 20.8 mW, of which 17.3 mW in those that hold,
+and the tree 9.6 mW. The gates were expected to save about 21 mW of
+flip-flop and leaf power, and the tree about 5 to 8 mW. The sequencer now
+takes 1.50 mW and the basis generator nothing, since its unit gate follows
+the window. The SRAMs' clock wires took 0.40 mW more, because the SRAM
+clock leads are built from the free-running tree as before and their
+registers now sit behind one more gate. The transform engine is unchanged
+(8.57 mW). Its 6,954 holding flip-flops sit behind closed bank word gates
+already, so what remains there is leakage and internal power.
+
+The tree has 3,625 buffers:
+
+.. code-block:: text
+
+   Clock tree buffers by cell: sg13g2_buf_1 465, sg13g2_buf_16 95, sg13g2_buf_2 1464, sg13g2_buf_4 918, sg13g2_buf_8 683
+
+Not measured: the power of the FREEZE ECO on the 1.1 base, whose sign-off
+runs have not been made yet, and glitch power, which zero-delay activity
+leaves out in both releases.
