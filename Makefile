@@ -280,6 +280,21 @@ tap-reset:
 tap-reset-fault:
 	tests/tap_reset/run.sh --fault
 
+# Clock gating checks
+# gating-checks builds the testbench twice, with the pulse checks and trace
+# probes of tests/gating bound in, once on rtl/ and once with the clock
+# gates of release 1.1 open (about 5 minutes each with 2 jobs), runs the 8
+# bench runs on both and compares their ports and SRAM writes. gating-checks-fault passes
+# only when the pulse checks fail on read_gate_early.patch and
+# bist_gate_hold.patch and the comparison fails on even_gate_late.patch.
+.PHONY: gating-checks gating-checks-fault
+
+gating-checks:
+	tests/gating/run.sh
+
+gating-checks-fault:
+	tests/gating/run.sh --fault
+
 # Release 1.0
 # The layout of release 1.0, rebuilt from its commit in a folder of its own:
 # the start of the drop-in comparison of release 1.1 (pins, pin order,

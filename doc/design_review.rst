@@ -340,10 +340,14 @@ or run has been done and what it showed.
      - medium
      - The specification now states the rule as loads in every cycle whose
        value is later read, and lists the registers that differ.
-     - A comparison of the gated design with one whose gates are forced
-       open, cycle by cycle at the ports and SRAM writes. Status: not
-       written; the locked bench, which checks every output and every
-       block's coefficients against the model, passes.
+     - ``make gating-checks``: the 8 bench runs on the RTL and on a copy
+       whose 22 gates of release 1.1 are open, with every port change and
+       SRAM write traced and compared. Status: the traces are equal in all
+       8 runs; ``make gating-checks-fault`` delays one gate's enable by a
+       cycle, and the comparison finds the first differing delay line
+       write. The unit gates and the bank word gates stay closed in both
+       builds, since they are the load enables of their registers. Changes
+       within a cycle are not compared.
    * - G5
      - The specification gave BIST as a reason for ``scan_en`` on the
        gates, but BIST runs with ``scan_en`` low.
@@ -366,8 +370,13 @@ or run has been done and what it showed.
        pulse high.
      - low
      - None in the RTL.
-     - Assertions that each such pulse is never high two cycles in a row.
-       Status: not written.
+     - Assertions bound into the design (``tests/gating/pulse_checks.sv``)
+       that 14 gated pulses are never high two cycles in a row, and that the
+       burst valids and write enables fall with their source. Status: pass
+       in all 8 bench runs; ``make gating-checks-fault`` drops the first
+       idle cycle from the BIST gate and closes the read engine's gate a
+       cycle early, and the checks fail on both. ``overrun`` is seen once,
+       in the ``late`` run.
    * - G8
      - Inner load conditions now equal their gate's enable, so their
        mutants cannot be seen at the ports and the hold multiplexers become

@@ -1,0 +1,12 @@
+// Rawson-AEC clock gate, always open
+
+module aec_open_clock_gate (
+  input  logic clk,
+  input  logic enable,
+  input  logic test_enable,
+  output logic gated_clk
+);
+
+  assign gated_clk = clk;
+
+endmodule
