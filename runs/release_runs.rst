@@ -488,3 +488,73 @@ still strings 11 buffers on the tree's top nets, which it was left free to
 buffer for their long wires, and one of these levels has a 1.0 ns stage
 (``reset_tree_242``, a ``buf_4`` driving its leaf group). A tree whose top
 levels are kept from repair as well is not built yet.
+
+Release 1.1
+-----------
+
+Base layout
+~~~~~~~~~~~
+
+The base of release 1.1 was laid out at commit 80b311d (the layout inputs of
+commit 963ac45, which adds only the ECO configuration's spare names), with
+final DEF MD5 742a9b6f561a31009de4986dd9d043cf. ``make check-taps``,
+``ci-layout``'s other checks, ``ci-netlists`` and the ECO's own checks all
+passed on it (README, Status). The whole sign-off run of commit 963ac45
+started at 22:00 on this machine::
+
+    signoff run signoff/rawson_aec.toml --record
+
+These checks passed, with their times from the start of the run:
+
+.. code-block:: text
+
+   N/A   rebuilt      no [[rebuilt]] view is listed
+   PASS  lock         3 of 3 items passed, 0 s
+   PASS  design       14 of 14 items passed, 2 s
+   PASS  size         2 of 2 items passed, 44 s
+   PASS  structure    7 of 7 items passed, 139 s
+   PASS  bench        13 of 13 items passed, 145 s
+   PASS  placement    3 of 3 items passed, 402 s
+   PASS  crossings    10 of 10 items passed, 533 s
+   PASS  coverage     3 of 3 items passed, 542 s
+   PASS  antenna      1 of 1 items passed, 608 s
+   PASS  parasitics   3 of 3 items passed, 749 s
+   PASS  electrical   19 of 19 items passed, 751 s
+   PASS  slack        39 of 39 items passed, 768 s
+   PASS  corners      12 of 12 items passed, 771 s
+   PASS  grid         7 of 7 items passed, 782 s
+   PASS  gatesim      16 of 16 items passed, 995 s
+   PASS  mutants      2 of 2 items passed, 1054 s
+   PASS  frozen       4 of 4 items passed, 1089 s
+   PASS  clocks       22 of 22 items passed, 1273 s
+   PASS  constrained  19 of 19 items passed, 1273 s
+   PASS  exceptions   3 of 3 items passed, 1273 s
+   PASS  sdc          22 of 22 items passed, 1275 s
+   PASS  macros       11 of 11 items passed, 1276 s
+   PASS  power        5 of 5 items passed, 2104 s
+   PASS  equiv        6 of 6 items passed, 2382 s
+   PASS  ir           2 of 2 items passed, 3155 s
+   PASS  rtl          7 of 7 items passed, 3360 s
+   PASS  lvs          11 of 11 items passed, 3753 s
+   PASS  routing      6 of 6 items passed, 7103 s
+
+The frozen check compares ports, pins, pin order and outline with release
+1.0's final DEF, rebuilt by ``make release-1.0``, and passed 4 of 4 items.
+The figures are setup slack +0.581 ns, hold slack +0.044 ns, 64.09 mW in the
+burst window and 4.52 mV (0.38%) of drop on VDD. The mutant check caught 29
+of 30 and 18 of 20 in control, with the survivors of runs/ (Surviving
+mutants of the base RTL, Release 1.1 RTL).
+
+At 00:27, after 147 minutes, the DRC check was still running: the main
+rule deck in two tiles and the longest of the kit's extra rule sets (over
+107 minutes, against 82 in release 1.0's whole run). The run was slower than
+release 1.0's (105 minutes in all), because the own checks, the ECO's layout
+and two simulation builds ran beside it and the machine swapped up to 8 GB.
+It had not ended when this record was written, so its DRC, goals and record
+checks, its verdict and the renewed ``runs/signoff.csv`` are not recorded
+here. ``runs/signoff.csv`` still holds release 1.0's figures, which the 1.1
+figures (64.09 mW against 94.71 mW) lie far outside, so the next whole run
+must be made with ``--record`` again.
+
+Not run for release 1.1: the release runs of the base and of the ECO, the
+ECO's whole run, ``make signoff`` from a clean checkout and ``.ci/run``.
