@@ -545,14 +545,14 @@ burst window and 4.52 mV (0.38%) of drop on VDD. The mutant check caught 29
 of 30 and 18 of 20 in control, with the survivors of runs/ (Surviving
 mutants of the base RTL, Release 1.1 RTL).
 
-At 00:27, after 147 minutes, the DRC check was still running: the main
-rule deck in two tiles and the longest of the kit's extra rule sets (over
-107 minutes, against 82 in release 1.0's whole run). The run was slower than
+The main rule deck and five of the kit's six extra rule sets had ended, but
+the longest extra rule set was still running after 121 minutes (82 in
+release 1.0's whole run), so the run was stopped at 00:46, after 166
+minutes, to end the session between runs. The run was slower than
 release 1.0's (105 minutes in all), because the own checks, the ECO's layout
 and two simulation builds ran beside it and the machine swapped up to 8 GB.
-It had not ended when this record was written, so its DRC, goals and record
-checks, its verdict and the renewed ``runs/signoff.csv`` are not recorded
-here. ``runs/signoff.csv`` still holds release 1.0's figures, which the 1.1
+Its DRC, goals and record checks, its verdict and the renewed
+``runs/signoff.csv`` are therefore not known. ``runs/signoff.csv`` still holds release 1.0's figures, which the 1.1
 figures (64.09 mW against 94.71 mW) lie far outside, so the next whole run
 must be made with ``--record`` again.
 
