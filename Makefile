@@ -417,6 +417,24 @@ $(ECO_NETLIST): $(ECO_RTL) $(call stamp,tools/synth.tcl flow/settings.tcl constr
 	  || { tail -20 $(ECO_BUILD)/synth/synth.log; exit 1; }
 	@cat $(ECO_BUILD)/synth/units.tsv
 
+# The ECO's synthesized netlist for its sign-off: the base's synthesized
+# netlist with the ECO's edits on cells of the spares' names, those that the
+# layout stage recorded. It shares the routed ECO's structure, as the base's
+# synthesized netlist shares the base layout's.
+ECO_SYNTH_EDITED := $(ECO_BUILD)/synth_edited/rawson_aec.v
+
+.PHONY: eco-synth-edited
+
+eco-synth-edited: $(ECO_SYNTH_EDITED)
+
+$(ECO_SYNTH_EDITED): $(NETLIST) $(ECO_DB) $(call stamp,flow/eco_freeze_synth.tcl flow/eco_freeze_edits.tcl rtl/aec_regs.sv $(FLOW_COMMON))
+	@mkdir -p $(dir $@)
+	@echo "freeze ECO edits on the base's synthesized netlist"
+	@FLOW_DIR=$(ECO_BASE_DIR) ECO_BASE_NETLIST=$(NETLIST) ECO_SPARES=$(ECO_DIR)/freeze_spares.txt ECO_SYNTH_NETLIST=$@ \
+	  $(PNR_RUN) flow/eco_freeze_synth.tcl > $(dir $@)edit.log 2>&1 \
+	  || { tail -20 $(dir $@)edit.log; exit 1; }
+	@grep '^freeze: ' $(dir $@)edit.log
+
 # Spare cells and metal on the base's database, then the final DEF and
 # netlist beside it
 eco-layout: $(ECO_DEF)
@@ -448,7 +466,7 @@ $(ECO_GDS): $(ECO_DB) $(call stamp,flow/gds.py flow/fill.py)
 # Hand-off views of the ECO and their read-back, beside its layout
 ECO_FILL := $(ECO_FINAL_DIR)/fill_boxes.txt
 $(eval $(call fill_boxes,$(ECO_GDS),$(ECO_FILL)))
-$(eval $(call fill_timing,eco,$(ECO_DEF),$(ECO_FILL),build/flow_eco_fill,signoff/rawson_aec_eco.toml,eco,$(ECO_NETLIST),$(ECO_GDS)))
+$(eval $(call fill_timing,eco,$(ECO_DEF),$(ECO_FILL),build/flow_eco_fill,signoff/rawson_aec_eco.toml,eco,$(ECO_SYNTH_EDITED),$(ECO_GDS)))
 
 $(eval $(call layout_views,eco,$(ECO_DB),$(ECO_DIR)/views,$(ECO_GDS),$(ECO_FILL)))
 $(eval $(call layout_readback,eco,$(ECO_DB),$(ECO_DIR)/views))
@@ -595,7 +613,7 @@ signoff:
 signoff-layouts:
 	$(MAKE) ci-layout
 	$(CHECK) gds $(MAKE) gds
-	$(CHECK) eco_layout $(MAKE) eco-rtl eco-synth eco-layout eco-gds
+	$(CHECK) eco_layout $(MAKE) eco-rtl eco-synth eco-layout eco-gds eco-synth-edited
 
 signoff-eco-checks:
 	-$(CHECK) freeze_edge $(MAKE) freeze-edge

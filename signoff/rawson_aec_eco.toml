@@ -7,8 +7,11 @@ design = "build/eco/design.json"
 base = "build/flow"
 eco = "build/flow_eco"
 
+# the synthesized netlist is the base's, with the ECO's edits on the same
+# cells (make eco-synth-edited); make equiv-eco-edited proves it against the
+# ECO RTL
 [files]
-synth = "build/eco/synth/rawson_aec.v"
+synth = "build/eco/synth_edited/rawson_aec.v"
 def = "$eco/final/rawson_aec.def"
 gds = "$eco/final/rawson_aec.gds"
 
