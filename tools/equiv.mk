@@ -37,13 +37,18 @@ ECO_RTL_DIR ?= $(ECO_BUILD)/rtl
 ECO_PLACED_NETLIST := $(ECO_VERIFY_DIR)/placed.v
 ECO_FINAL_NETLIST := $(ECO_FINAL_DIR)/rawson_aec.v
 
-.PHONY: equiv-eco equiv-eco-synth equiv-eco-place
+.PHONY: equiv-eco equiv-eco-synth equiv-eco-edited equiv-eco-place
 
-equiv-eco: equiv-eco-synth equiv-eco-place
+equiv-eco: equiv-eco-synth equiv-eco-edited equiv-eco-place
 
 # Synthesized ECO netlist against the ECO RTL
 equiv-eco-synth: $(ECO_NETLIST) $(ECO_RTL)
 	LANES=$(LANES) RTL_DIR=$(ECO_RTL_DIR) tools/equiv.sh synth $(ECO_NETLIST) $(ECO_VERIFY_DIR)/equiv_synth
+
+# The base's synthesized netlist with the ECO's edits, which the ECO's
+# sign-off takes as its synthesized netlist, against the ECO RTL
+equiv-eco-edited: $(ECO_SYNTH_EDITED) $(ECO_RTL)
+	LANES=$(LANES) RTL_DIR=$(ECO_RTL_DIR) tools/equiv.sh synth $(ECO_SYNTH_EDITED) $(ECO_VERIFY_DIR)/equiv_edited
 
 # Netlist of the placed database with the ECO's edits on the same spares
 $(ECO_PLACED_NETLIST): $(ECO_BASE_DIR)/7_detail.odb $(ECO_DB) flow/eco_freeze_placed.tcl flow/eco_freeze_edits.tcl
