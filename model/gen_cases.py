@@ -24,7 +24,9 @@
 # before block `block` + 1 is filtered. Issue it right after the in_strobe of
 # sample 64 * block + 96, which is 32 sample periods clear of both. A bench
 # may also place a CTRL.CLEAR event in the idle time just before block
-# `block` + 1 ends, which gives the same result.
+# `block` + 1 ends, which gives the same result. A CTRL.CLEAR event that keeps
+# ADAPT_EN may also be written during phase B of block `block`, because the
+# clear is held until that phase B has ended.
 
 import argparse
 import pathlib
@@ -232,6 +234,20 @@ def case_clear_block_end():
     return x, mic, registers, events
 
 
+def case_clear_behind_phase_b():
+    # Every block adapts. Trial t writes the clear during phase B of block 2t,
+    # so that block 2t + 1 ends while the clear runs, is filtered with cleared
+    # weights and adapts, and block 2t + 2 is filtered with the weights it left.
+    rng = np.random.RandomState(312)
+    samples = (2 * CLEAR_TRIALS + 1) * model.BLOCK + model.LATENCY
+    x = far_end(rng, samples, level=24000, pause_chance=0)
+    mic, _ = microphones(rng, x)
+    registers = [(model.ADDR_MU, 0x0401), (model.ADDR_DELTA, 0x00010000),
+                 (model.ADDR_COEF_DELTA, 0x00040000), (model.ADDR_CTRL, model.CTRL_ADAPT_EN)]
+    events = [(2 * trial, model.ADDR_CTRL, model.CTRL_ADAPT_EN | model.CTRL_CLEAR) for trial in range(CLEAR_TRIALS)]
+    return x, mic, registers, events
+
+
 CASE_LIST = {
     "workload": case_workload,
     "static": case_static,
@@ -240,6 +256,7 @@ CASE_LIST = {
     "spectrum_filter": case_spectrum_filter,
     "spectrum_terms": case_spectrum_terms,
     "clear_block_end": case_clear_block_end,
+    "clear_behind_phase_b": case_clear_behind_phase_b,
 }
 
 # Cases of the ECO revision, with CTRL.FREEZE

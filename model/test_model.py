@@ -365,6 +365,26 @@ def test_clear_block_end_case(capsys):
         print("  largest estimate of each following block %s" % adapted)
 
 
+def test_clear_behind_phase_b_case(capsys):
+    x, mic, registers, events = gen_cases.case_clear_behind_phase_b()
+    estimate, cancel, coefficients, _ = model.run(x, mic, registers, events)
+    adapted = []
+    for trial in range(gen_cases.CLEAR_TRIALS):
+        first = model.LATENCY + (2 * trial + 1) * model.BLOCK
+        block = slice(first, first + model.BLOCK)
+        following = slice(first + model.BLOCK, first + 2 * model.BLOCK)
+
+        # The block after the clear is filtered with cleared weights
+        assert not estimate[block].any()
+        assert (cancel[block] == mic[:, first - model.LATENCY:first - model.LATENCY + model.BLOCK].T).all()
+
+        # Its adaptation gives the next block estimates, which a skipped block would leave zero
+        assert np.count_nonzero(estimate[following]) > model.BLOCK
+        adapted.append(int(np.abs(estimate[following]).max()))
+    with capsys.disabled():
+        print("\n  largest estimate of each block after a cleared one %s" % adapted)
+
+
 def test_cases_current(tmp_path, capsys):
     for name in gen_cases.CASE_LIST:
         samples, blocks = gen_cases.write_case(name, tmp_path / name)
