@@ -33,8 +33,17 @@ module rawson_aec_case_tb;
   localparam int ADAPT_GAP   = 1000;
   localparam int FAST_GAP    = 150;
 
-  // CTRL.CLEAR lands 0 to 511 cycles before a block's last strobe
+  // CTRL.CLEAR lands 0 to 511 cycles before a block's last strobe, or
+  // starts 0 to 511 cycles before it behind phase B
   localparam int LANDING_RANGE = 512;
+
+  // CTRL.CLEAR lands during phase B, about 8,000 + 96 offset cycles after the
+  // block's last strobe
+  // Phase A has ended by then, and phase B ends about 60,000 cycles after
+  // that strobe, which leaves the bench time to read CTRL and STATUS before
+  // the clear starts.
+  localparam int PHASE_B_WRITE = 8000;
+  localparam int WRITE_STEP    = 96;
 
   // Strobes of the two rounds of +test=reset_in_clear
   // The first round fills all 128 reference positions but one, so that the
@@ -172,6 +181,12 @@ module rawson_aec_case_tb;
   int     probes_bound = 0;
   int     probe_landings = 0;
   longint probe_land_cycle = 0;
+
+  // Cycles in which a CTRL.CLEAR starts, reported only by the clear probe of a sweep build
+  int     clear_probes_bound = 0;
+  int     probe_clear_starts = 0;
+  int     probe_clear_misses = 0;
+  longint probe_clear_start = -1;
 
   // APB master
   logic [31:0] apb_last_rdata = '0;
@@ -395,6 +410,9 @@ module rawson_aec_case_tb;
     end
     if (test_name == "clear_block_end" && clear_block[block] && block <= last_clear_block && position == BLOCK - 2) begin
       return -1;
+    end
+    if (test_name == "clear_behind_phase_b" && clear_block[block] && block <= last_clear_block) begin
+      return position == BLOCK - 2 ? -1 : FAST_GAP;
     end
     if (block > 0 && adapt_block[block - 1] && settled < block - 1) begin
       return ADAPT_GAP;
@@ -695,6 +713,94 @@ module rawson_aec_case_tb;
     end
   endtask
 
+  // Write CTRL.CLEAR during phase B of a block and end the next block behind the clear
+  // From its second strobe to the one before its last, the strobes of the
+  // next block come 150 cycles apart, well before phase B ends. The clear is held until then,
+  // and no port shows that cycle, so the clear probe reports the cycle in
+  // which the clear starts, and the last strobe comes offset cycles after it.
+  task automatic clear_in_phase_b(input int block, inout int offset_index);
+    logic [31:0] status;
+    logic [31:0] data;
+    longint fall_ps;
+    longint landing;
+    longint start;
+    int offset;
+    int last_index;
+    int landings_before;
+    int starts_before;
+
+    // Take the clear from the events of the block
+    data = '0;
+    foreach (events[i]) begin
+      if (int'(events[i][63:48]) != block) begin
+        continue;
+      end
+      if (events[i][43:32] != ADDR_CTRL || events[i][4] !== 1'b1 || events[i][0] !== 1'b1 || data != 0) begin
+        fail($sformatf("block %0d: the events must be one CTRL write with ADAPT_EN and CLEAR", block));
+      end
+      data = events[i][31:0];
+    end
+    offset = first_offset + offset_index;
+    offset_index++;
+
+    // Phase A or B must still run
+    apb_read_word(ADDR_STATUS, status);
+    if (!status[BUSY]) begin
+      fail($sformatf("block %0d: STATUS.BUSY not set after its last in_strobe", block));
+    end
+
+    // Land the write inside phase B and check the landing where the probe is bound
+    wait_cycles(block_end_cycle[block] + PHASE_B_WRITE + WRITE_STEP * offset - 8 - cycle);
+    @(negedge pclk);
+    fall_ps = time_ps();
+    #0.5;
+    landing = landing_cycle(fall_ps);
+    landings_before = probe_landings;
+    starts_before = probe_clear_starts;
+    apb_transfer(1'b1, ADDR_CTRL, data, 1'b1);
+    trials++;
+    if (probes_bound > 0) begin
+      wait_cycles(2);
+      if (probe_landings != landings_before + 1) begin
+        fail($sformatf("block %0d: %0d CTRL writes landed for one transfer", block, probe_landings - landings_before));
+      end else if (probe_land_cycle != landing) begin
+        fail($sformatf("block %0d: CTRL landed in cycle %0d, predicted %0d", block, probe_land_cycle, landing));
+      end
+    end
+
+    // The clear must wait for phase B
+    apb_read_word(ADDR_CTRL, status);
+    if (status[0] !== 1'b1 || status[4] !== 1'b1) begin
+      fail($sformatf("block %0d: CTRL reads %08h after the clear was written", block, status));
+    end
+    apb_read_word(ADDR_STATUS, status);
+    if (!status[BUSY]) begin
+      fail($sformatf("block %0d: STATUS %08h is not busy after the clear was written", block, status));
+    end
+    if (probe_clear_starts != starts_before) begin
+      fail($sformatf("block %0d: the clear started in cycle %0d, %0d cycles after the landing, before phase B ended",
+                     block, probe_clear_start, probe_clear_start - landing));
+    end
+
+    // Place the last strobe of the next block offset cycles after the clear starts
+    wait (probe_clear_starts > starts_before || finished);
+    start = probe_clear_start;
+    last_index = BLOCK * (block + 1) + BLOCK - 1;
+    if (issued != last_index) begin
+      fail($sformatf("block %0d: %0d strobes issued when the clear started, expected %0d", block + 1, issued, last_index));
+    end
+    next_strobe = start + offset;
+    note($sformatf("trial %0d: CTRL = %08h lands in cycle %0d, %0d cycles after the last in_strobe of block %0d, the clear starts %0d cycles after it, the last in_strobe of block %0d follows %0d cycles later",
+                   trials, data, landing, landing - block_end_cycle[block], block, start - block_end_cycle[block], block + 1, offset));
+    wait (issued > last_index || finished);
+    if (strobe_cycle[last_index] != start + offset) begin
+      fail($sformatf("block %0d: last in_strobe in cycle %0d, expected %0d", block + 1, strobe_cycle[last_index], start + offset));
+    end
+    if (probe_clear_misses != 0) begin
+      fail($sformatf("clear probe: %0d clears started in a cycle that it did not report", probe_clear_misses));
+    end
+  endtask
+
   task automatic apply_write(input logic [11:0] address, input logic [31:0] data, input int block);
     apb_write_word(address, data);
     note($sformatf("event after block %0d: %03h = %08h", block, address, data));
@@ -762,9 +868,13 @@ module rawson_aec_case_tb;
     // Follow every block whose outputs the round carries
     for (int b = 0; b <= last_block; b++) begin
       wait (blocks_ended > b || finished);
-      finish_block(b);
-      if (b < last_block) begin
-        apply_events(b, offset_index);
+      if (test_name == "clear_behind_phase_b" && b < last_block && clear_block[b + 1]) begin
+        clear_in_phase_b(b, offset_index);
+      end else begin
+        finish_block(b);
+        if (b < last_block) begin
+          apply_events(b, offset_index);
+        end
       end
       settled = b;
     end
@@ -795,6 +905,38 @@ module rawson_aec_case_tb;
     int count;
     if (first_offset < 0 || last_offset >= LANDING_RANGE || last_offset < first_offset || clear_blocks.size() == 0) begin
       fail($sformatf("offsets %0d to %0d, or a case without clears", first_offset, last_offset));
+      return;
+    end
+    if (probes_bound == 0) begin
+      note("landing probe not bound, landing cycles are predicted only");
+    end else begin
+      note("landing probe bound, every landing cycle is checked against the prediction");
+    end
+    offset_index = 0;
+    count = last_offset - first_offset + 1;
+    power_up();
+    while (offset_index < count && !finished) begin
+      if (rounds > 0) begin
+        restart_core();
+      end
+      run_round(count - offset_index < clear_blocks.size() ? count - offset_index : clear_blocks.size(), 0, 0, offset_index);
+    end
+    if (trials != count) begin
+      fail($sformatf("%0d trials, expected %0d", trials, count));
+    end
+  endtask
+
+  // Test: CTRL.CLEAR held behind phase B, starting 0 to 511 cycles before the next block's last strobe
+  // Rounds run as in +test=clear_block_end, and need the clear probe.
+  task automatic test_clear_behind_phase_b();
+    int offset_index;
+    int count;
+    if (first_offset < 0 || last_offset >= LANDING_RANGE || last_offset < first_offset || clear_blocks.size() == 0) begin
+      fail($sformatf("offsets %0d to %0d, or a case without clears", first_offset, last_offset));
+      return;
+    end
+    if (clear_probes_bound == 0) begin
+      fail("clear probe not bound, so the bench cannot place a strobe from the start of the clear");
       return;
     end
     if (probes_bound == 0) begin
@@ -891,6 +1033,7 @@ module rawson_aec_case_tb;
     case (test_name)
       "case": test_case();
       "clear_block_end": test_clear_block_end();
+      "clear_behind_phase_b": test_clear_behind_phase_b();
       "reset_in_clear": test_reset_in_clear();
       default: fail({"unknown test ", test_name});
     endcase
