@@ -340,6 +340,16 @@ clear-block-end:
 spectrum-write:
 	RTL_DIR=$(abspath $(SWEEP_RTL)) JOBS=$(SWEEP_JOBS) tests/spectrum_write/run.sh
 
+# CTRL.CLEAR written during phase B, whose clear starts 0 to 511 cycles
+# before the next block's last strobe
+# The target builds the case bench with the clear start probe bound, at
+# both LANES values as above, and runs the offsets as eight runs of 128,
+# SWEEP_JOBS at a time, on SWEEP_RTL.
+.PHONY: clear-behind-phase-b
+
+clear-behind-phase-b:
+	RTL_DIR=$(abspath $(SWEEP_RTL)) JOBS=$(SWEEP_JOBS) tests/clear_behind_phase_b/run.sh
+
 # Clock gating checks
 # gating-checks builds the testbench twice, with the pulse checks and trace
 # probes of tests/gating bound in, once on rtl/ and once with the clock
