@@ -344,7 +344,8 @@ spectrum-write:
 # before the next block's last strobe
 # The target builds the case bench with the clear start probe bound, at
 # both LANES values as above, and runs the offsets as eight runs of 128,
-# SWEEP_JOBS at a time, on SWEEP_RTL.
+# SWEEP_JOBS at a time, on SWEEP_RTL (about 10 minutes a run, 43 minutes
+# with 2 jobs).
 .PHONY: clear-behind-phase-b
 
 clear-behind-phase-b:
