@@ -637,6 +637,7 @@ signoff-eco-checks:
 	-$(CHECK) eco_spares $(PYTHON) scripts/check_eco_spares.py $(ECO_DIR)/12_freeze.log $(SIGNOFF_ECO_CONFIG)
 	-$(CHECK) views $(MAKE) views
 	-$(CHECK) clear_block_end $(MAKE) clear-block-end
+	-$(CHECK) clear_behind_phase_b $(MAKE) clear-behind-phase-b
 	-$(CHECK) spectrum_write $(MAKE) spectrum-write
 
 signoff-runs:
