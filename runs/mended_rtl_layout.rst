@@ -6,7 +6,7 @@ when the clear ends, and forms the split spectrum writes (the filter pass at
 LANES = 2 and the filtered terms) with the result of a single write. The
 constraints bound ``trst_n`` into the clk domain to one clk period. This
 record follows the new base layout from its first synthesis to its whole
-sign-off run.
+sign-off runs.
 
 Synthesis
 ---------
@@ -121,16 +121,51 @@ alone on the same layout::
 
    PASS  frozen       4 of 4 items passed, 195 s
 
-A whole run with every check passing in one call, SIGNOFF PASS, is still to
-be made on this layout.
-
 The figures are setup slack +0.300 ns at the slow corner, hold slack
 +0.0376 ns at the fast corner, 62.55 mW in the burst window, 4.75 mV
 (0.40%) of drop on the worst rail, 105,738 synthesized cells and 10.14 m of
 wire. The mutant check caught 29 of 30 and 17 of 20 in control; survivor
 108 (``u_seq.clear_addr`` never reset) is new, since the sequencer's edits
-moved the draw, and has no better test yet (runs/, Surviving mutants of the
-base RTL).
+moved the draw (runs/, Surviving mutants of the base RTL).
+
+Whole run in one call
+---------------------
+
+The same layout was run again at commit ce96730, with release 1.0's final
+DEF in place and the case bench's ``reset_in_clear`` run, which answers
+survivor 108, among the extra bench runs. Nothing else ran beside it but a
+few short checks of the ECO and a simulation sweep on two cores. It started
+at 14:22 and took 103 minutes, DRC included::
+
+    signoff run signoff/rawson_aec.toml --record
+
+.. code-block:: text
+
+   PASS  bench        13 of 13 items passed, 82 s
+   PASS  slack        39 of 39 items passed, 490 s
+   PASS  gatesim      16 of 16 items passed, 553 s
+   PASS  frozen       4 of 4 items passed, 582 s
+   PASS  mutants      2 of 2 items passed, 958 s
+   PASS  equiv        6 of 6 items passed, 1184 s
+   PASS  power        5 of 5 items passed, 1192 s
+   PASS  ir           2 of 2 items passed, 1788 s
+   PASS  rtl          7 of 7 items passed, 1823 s
+   PASS  lvs          11 of 11 items passed, 2042 s
+   PASS  routing      6 of 6 items passed, 3337 s
+   PASS  drc          3 of 3 items passed, 6202 s
+   PASS  goals        6 of 6 items passed, 0 s
+   N/A   record       17 figures were written to runs/signoff.csv, not compared
+   SIGNOFF PASS rawson_aec: 30 passed; not applicable: rebuilt, levels, faults, record
+
+Every figure equals that of the first run, so the record did not change.
+The mutant check caught 29 of 30 and 18 of 20 in control. Survivor 108 is
+caught, and 23, 103 and 110 remain:
+
+.. code-block:: text
+
+   survivor 23 (all): rtl/aec_seq.sv:1547: u_seq.phase_b stuck at 1 in 'phase_a || phase_b', in the logic of u_seq.enable_fft
+   survivor 103 (control): rtl/aec_mbist.sv:152: u_mbist.element[1] inverted in 'MARCH: begin', in the logic of u_mbist.element (Yosys's $pmux, pin A, bit 1 of 3)
+   survivor 110 (control): rtl/aec_seq.sv:718: bit 0 of a constant inverted in 'if (hold == 6'd0) begin', in the logic of u_seq.hold (Yosys's $mux, pin B, bit 0 of 6)
 
 The worst setup path runs inside lane 0, from ``operand_z3`` to ``k3_low``,
 and loses 0.30 ns to the gated lane tree, whose capture register sees the

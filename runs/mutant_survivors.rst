@@ -178,6 +178,7 @@ errors, the first at out_strobe 130:
 
    ERROR 1310196.8 ns: mismatch at sample 64 (out_strobe 130 of the in_strobe at cycle 167708): channel 0 estimate expected -8 seen 4, cancel expected 444 seen 432; ...
 
-The run is an extra bench of both sign-off configurations from the commit
-after both whole runs, so the sign-off's mutant check has not yet run with
-it.
+The run is an extra bench of both sign-off configurations. The base's
+whole run in one call (runs/, Layout of the mended sequencer) drew the same
+mutants and caught 108 with it: 29 of 30 over all modules and 18 of 20 in
+control logic, with survivors 23, 103 and 110.
