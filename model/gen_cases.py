@@ -248,6 +248,38 @@ def case_clear_behind_phase_b():
     return x, mic, registers, events
 
 
+# Coefficient writes between blocks that do not adapt, (block, channel, a2, a3)
+# where None leaves a register as it is
+COEFFICIENT_WRITES = (
+    (3, 0, 0x1000, None),
+    (4, 1, None, -0x0C00),
+    (5, 2, -0x0A00, 0x0600),
+    (5, 3, 0x0800, None),
+    (6, 0, -0x0800, 0x0400),
+    (6, 3, None, -0x0800),
+)
+
+
+def case_coefficient_write():
+    # Blocks 0 to 2 adapt, so that the weights are non-zero. ADAPT_EN is off
+    # from block 3 on, and A2_c or A3_c of some channels are written after
+    # blocks 3 to 6, so that each new value is first used by a block whose
+    # predecessor did not adapt either.
+    rng = np.random.RandomState(313)
+    samples = 8 * model.BLOCK + model.LATENCY
+    x = far_end(rng, samples, level=24000, pause_chance=0)
+    mic, _ = microphones(rng, x)
+    registers = [(model.ADDR_MU, 0x0401), (model.ADDR_DELTA, 0x00010000),
+                 (model.ADDR_COEF_DELTA, 0x00040000), (model.ADDR_CTRL, model.CTRL_ADAPT_EN)]
+    events = [(2, model.ADDR_CTRL, 0)]
+    for block, channel, a2, a3 in COEFFICIENT_WRITES:
+        if a2 is not None:
+            events.append((block, model.ADDR_COEF + 8 * channel, a2 & 0xFFFF))
+        if a3 is not None:
+            events.append((block, model.ADDR_COEF + 8 * channel + 4, a3 & 0xFFFF))
+    return x, mic, registers, events
+
+
 CASE_LIST = {
     "workload": case_workload,
     "static": case_static,
@@ -257,6 +289,7 @@ CASE_LIST = {
     "spectrum_terms": case_spectrum_terms,
     "clear_block_end": case_clear_block_end,
     "clear_behind_phase_b": case_clear_behind_phase_b,
+    "coefficient_write": case_coefficient_write,
 }
 
 # Cases of the ECO revision, with CTRL.FREEZE

@@ -385,6 +385,43 @@ def test_clear_behind_phase_b_case(capsys):
         print("\n  largest estimate of each block after a cleared one %s" % adapted)
 
 
+def test_coefficient_write_case(capsys):
+    x, mic, registers, events = gen_cases.case_coefficient_write()
+    estimate, cancel, coefficients, _ = model.run(x, mic, registers, events)
+
+    # The same case without the coefficient writes gives the estimates of a
+    # lane that keeps the coefficients of block 3
+    kept = [event for event in events if event[1] == model.ADDR_CTRL]
+    stale, _, _, _ = model.run(x, mic, registers, kept)
+    differing = []
+    for block, channel, a2, a3 in gen_cases.COEFFICIENT_WRITES:
+        first = model.LATENCY + (block + 1) * model.BLOCK
+        following = slice(first, first + model.BLOCK)
+
+        # The next block does not adapt, so it ends with the written values
+        word = coefficients[block + 1] >> (32 * channel)
+        if a2 is not None:
+            assert model.signed16(word & 0xFFFF) == a2
+        if a3 is not None:
+            assert model.signed16((word >> 16) & 0xFFFF) == a3
+
+        # Every written channel's estimates differ from those of the old coefficients
+        count = int(np.count_nonzero(estimate[following, channel] != stale[following, channel]))
+        assert count > 0
+        differing.append((block + 1, channel, count))
+    # No block from block 3 on steps a coefficient
+    for block in range(3, len(coefficients)):
+        changed = {(channel, register) for event_block, channel, a2, a3 in gen_cases.COEFFICIENT_WRITES
+                   if event_block == block - 1 for register, value in ((0, a2), (1, a3)) if value is not None}
+        for channel in range(model.CHANNELS):
+            for register in range(2):
+                shift = 32 * channel + 16 * register
+                if (channel, register) not in changed:
+                    assert (coefficients[block] >> shift) & 0xFFFF == (coefficients[block - 1] >> shift) & 0xFFFF
+    with capsys.disabled():
+        print("\n  estimates that differ from the old coefficients (block, channel, samples) %s" % differing)
+
+
 def test_cases_current(tmp_path, capsys):
     for name in gen_cases.CASE_LIST:
         samples, blocks = gen_cases.write_case(name, tmp_path / name)
