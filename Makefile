@@ -351,6 +351,19 @@ spectrum-write:
 clear-behind-phase-b:
 	RTL_DIR=$(abspath $(SWEEP_RTL)) JOBS=$(SWEEP_JOBS) tests/clear_behind_phase_b/run.sh
 
+# A2_c and A3_c written between blocks with ADAPT_EN off
+# coefficient-write builds the case bench at LANES=4 and LANES=2 (about a
+# minute each) and runs the case coefficient_write on SWEEP_RTL (about 15 s
+# each). coefficient-write-fault passes only when the run at LANES=4 fails on
+# a copy of rtl/ whose lane coefficient gate lacks coef_loaded.
+.PHONY: coefficient-write coefficient-write-fault
+
+coefficient-write:
+	RTL_DIR=$(abspath $(SWEEP_RTL)) JOBS=2 tests/coefficient_write/run.sh
+
+coefficient-write-fault:
+	JOBS=2 tests/coefficient_write/run.sh --fault
+
 # Clock gating checks
 # gating-checks builds the testbench twice, with the pulse checks and trace
 # probes of tests/gating bound in, once on rtl/ and once with the clock
