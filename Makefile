@@ -364,6 +364,20 @@ coefficient-write:
 coefficient-write-fault:
 	JOBS=2 tests/coefficient_write/run.sh --fault
 
+# MBIST_STATUS sampled across the end of a BIST run
+# mbist-done-poll builds a bench of its own with a late SRAM cell and a
+# report probe bound in (about 20 s) and runs 41 BIST runs (about 10 s). It
+# reports where DONE is read before the last fail flag. mbist-done-poll-fault
+# passes only when the run fails on a report that never takes that flag.
+# Neither runs in ci or signoff.
+.PHONY: mbist-done-poll mbist-done-poll-fault
+
+mbist-done-poll:
+	RTL_DIR=$(abspath $(SWEEP_RTL)) JOBS=2 tests/mbist_done_poll/run.sh
+
+mbist-done-poll-fault:
+	JOBS=2 tests/mbist_done_poll/run.sh --fault
+
 # Clock gating checks
 # gating-checks builds the testbench twice, with the pulse checks and trace
 # probes of tests/gating bound in, once on rtl/ and once with the clock
