@@ -371,8 +371,13 @@ or run has been done and what it showed.
        LANES = 2.
      - low
      - None in the RTL.
-     - A run at LANES = 4 with ADAPT_EN off and a coefficient write between
-       blocks. Status: not written.
+     - ``make coefficient-write``: the case ``coefficient_write`` (blocks 0
+       to 2 adapt, then ADAPT_EN off and A2_c or A3_c of every channel
+       written after blocks 3 to 6) at LANES = 4 and 2, all 578 outputs
+       against the model. Status: passes on the RTL at both values. ``make
+       coefficient-write-fault`` removes ``coef_loaded`` from the gate, and
+       the run at LANES = 4 fails from the first output of block 4. That
+       copy passes at LANES = 2.
    * - G7
      - Several gated pulses (``bist_end``, ``dw_valid``, ``e_valid``,
        ``cw_valid`` and the sequencer's control pulses) fall only because
@@ -400,8 +405,13 @@ or run has been done and what it showed.
        fail bit missing. Release 1.0 has the same behaviour.
      - low
      - Not fixed in release 1.1.
-     - A TAP poll swept across the end of a run with a fault that only the
-       last read sees. Status: not written.
+     - ``make mbist-done-poll``: MBIST_STATUS sampled at 41 points from two
+       cycles before DONE rises to three after it, with a cell that fails
+       only at the test's last read. Status: passes on the RTL. The
+       specification does not say that the capture that first shows DONE
+       holds every fail bit, and the run reads DONE with the fail bit
+       missing at all 8 points inside the cycle after DONE rises. A read
+       after that poll is complete. Not run on a netlist.
    * - G10
      - The design review record had no rows for the release 1.1 findings.
      - low
