@@ -666,6 +666,8 @@ signoff-eco-checks:
 	-$(CHECK) clear_block_end $(MAKE) clear-block-end
 	-$(CHECK) clear_behind_phase_b $(MAKE) clear-behind-phase-b
 	-$(CHECK) spectrum_write $(MAKE) spectrum-write
+	-$(CHECK) coefficient_write $(MAKE) coefficient-write
+	-$(CHECK) mbist_done_poll $(MAKE) mbist-done-poll
 
 signoff-runs:
 	-$(CHECK) release_1.0 $(MAKE) release-1.0
