@@ -263,7 +263,9 @@ or run has been done and what it showed.
        free-running clocks. The ECO configuration's exceptions follow the
        spares that the stage chose on the new placement.
      - The ECO stage and the ECO's whole sign-off run on the 1.1 base, with
-       its frozen check. Status: not yet run on the 1.1 base.
+       its frozen check. Status: the stage clocked FREEZE from the CTRL
+       flip-flops' leaf on the base of commit 1ebc3f8, and the ECO's whole
+       run passed (SIGNOFF PASS, frozen 12 of 12 items).
    * - P2
      - With the register file's clock off through the filter pass (about
        4,000 cycles), a STATUS poll is acknowledged only after the pass,
@@ -271,8 +273,9 @@ or run has been done and what it showed.
      - high
      - As P1.
      - The locked workload run on the 1.1 RTL and netlists. Status: all 8
-       bench runs pass on the 1.1 RTL with 1.0's figures; the netlist runs
-       come with the whole sign-off run, not yet run.
+       bench runs pass on the 1.1 RTL with 1.0's figures, and the
+       sign-off's gate-level runs pass on the synthesized and final
+       netlists of the base of commit 1ebc3f8 in its whole run.
    * - P3
      - After a BIST run the start toggle rests at 1. ``trst_n`` alone in
        the filter pass clears it while a gated BIST unit has no clock, so
@@ -324,7 +327,8 @@ or run has been done and what it showed.
        would cost 0.04 mW and is the fallback if the check fails.
      - The sign-off's slack check (gating checks at every corner) and the
        memory BIST run on the final netlist. Status: the slack check passed
-       on the first 1.1 layout; the BIST netlist run is not yet run.
+       in the whole run of the 1.1 base of commit 1ebc3f8, and ``make
+       mbist-netlist`` passes on its routed netlist and on the ECO's.
    * - G2
      - The lanes' update gate takes ``e_valid``, ``cw_valid`` and
        ``clear_en`` from the sequencer in the middle channel, and the core
@@ -333,7 +337,8 @@ or run has been done and what it showed.
      - medium
      - Timed as gating checks, and the core reset is built as a tree.
      - The sign-off's slack check in both modes. Status: passed on the
-       first 1.1 layout with setup slack +0.520 ns and hold +0.044 ns.
+       first 1.1 layout with setup slack +0.520 ns and hold +0.044 ns, and
+       on the base of commit 1ebc3f8 with +0.300 ns and +0.038 ns.
    * - G3
      - The tree builder's sink slew setting (250 ps) did not match the
        specification (200 ps), and smaller leaves leave the metal-only ECO
@@ -342,7 +347,8 @@ or run has been done and what it showed.
      - The specification now states both settings. The ECO's clock and
        electrical figures decide the margin.
      - The ECO stage on the 1.1 base and its sign-off clocks and electrical
-       checks. Status: not yet run.
+       checks. Status: both passed in the ECO's whole run on the base of
+       commit 1ebc3f8 (clocks 22 of 22, electrical 19 of 19 items).
    * - G4
      - The specification said that every register of a gated group keeps
        1.0's value in every cycle, but several registers that drive SRAM

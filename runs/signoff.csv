@@ -30,6 +30,6 @@ rawson_aec-eco,max_delays_ns,177.812
 rawson_aec-eco,period_ns,7.8125
 rawson_aec-eco,power_mw,62.5624
 rawson_aec-eco,setup_slack_ns,0.300456
-rawson_aec-eco,synth_cells,105598
+rawson_aec-eco,synth_cells,105743
 rawson_aec-eco,timed_endpoints,91170
 rawson_aec-eco,wire_length_um,1.01389e+07
