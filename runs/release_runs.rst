@@ -639,5 +639,46 @@ its RTL, the placed ECO netlist against the RTL, and the routed against the
 placed netlist) pass, and the miss stands in ``signoff/pending``. Setup
 slack is +0.300 ns, hold +0.0376 ns, power 62.56 mW and drop 4.75 mV.
 
-Not run for release 1.1: the release runs of the base and of the ECO,
-``make signoff`` from a clean checkout and ``.ci/run``.
+ECO with the edited synthesized netlist
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+A metal-only ECO keeps the base's synthesis in its final netlist, so the
+ECO's configuration now takes as its synthesized netlist the base's
+synthesized netlist with the same edits (``make eco-synth-edited``,
+``flow/eco_freeze_synth.tcl``). That script adds cells of the spares'
+masters under the names that the layout stage recorded
+(``spare_820_flop``, ``spare_820_mux``, ``spare_889_mux``,
+``spare_827_nor``, ``spare_827_inv``), runs the stage's own edit script on
+them, and stops if a recorded spare is left unused (seen with an extra
+record line). ``make equiv-eco-edited`` proved that netlist equal to the
+ECO RTL in 56 s. The equivalence check alone then passed 7 of 7 items in
+83 s, and the gate-level runs 20 of 20 on the new netlist, so the pending
+row was removed.
+
+The whole run, started at commit 97f5464 at 16:08, took 105 minutes, with
+only two simulation sweeps on two cores beside it::
+
+    signoff run signoff/rawson_aec_eco.toml --record
+
+.. code-block:: text
+
+   PASS  bench        15 of 15 items passed, 92 s
+   PASS  slack        39 of 39 items passed, 436 s
+   PASS  gatesim      20 of 20 items passed, 711 s
+   PASS  clocks       22 of 22 items passed, 722 s
+   PASS  frozen       12 of 12 items passed, 808 s
+   PASS  mutants      2 of 2 items passed, 1218 s
+   PASS  equiv        6 of 6 items passed, 1235 s
+   PASS  power        5 of 5 items passed, 1248 s
+   PASS  rtl          7 of 7 items passed, 1887 s
+   PASS  lvs          11 of 11 items passed, 2120 s
+   PASS  routing      6 of 6 items passed, 3292 s
+   PASS  drc          3 of 3 items passed, 6274 s
+   PASS  goals        6 of 6 items passed, 0 s
+   N/A   record       17 figures were written to runs/signoff.csv, not compared
+   SIGNOFF PASS rawson_aec-eco: 30 passed; not applicable: rebuilt, levels, faults, record
+
+Every figure but one equals that of the first ECO run: the synthesized
+cells are now 105,743 (the base's 105,738 and the five edited cells),
+against 105,598 for the ECO RTL's own synthesis. Setup slack is
++0.300 ns, hold +0.0376 ns, power 62.56 mW.
