@@ -341,3 +341,23 @@ more wires than free tracks after it. Area is the placed cell and macro area.
      - 0 (main and extra rule sets)
      - 5.794
      - Release runs
+   * - The same base, whole sign-off run in one call (commit ce96730)
+     - 2
+     - filled GDS, whole run, SIGNOFF PASS
+     - +0.300
+     - 0
+     - +0.038
+     -
+     - 0 (main and extra rule sets)
+     - 5.794
+     - Layout of the mended sequencer
+   * - FREEZE ECO with the edited synthesized netlist (commit 97f5464)
+     - 2
+     - metal-only ECO, filled GDS, whole run, SIGNOFF PASS
+     - +0.300
+     - 0
+     - +0.038
+     -
+     - 0 (main and extra rule sets)
+     - 5.794
+     - Release runs
