@@ -682,3 +682,40 @@ Every figure but one equals that of the first ECO run: the synthesized
 cells are now 105,743 (the base's 105,738 and the five edited cells),
 against 105,598 for the ECO RTL's own synthesis. Setup slack is
 +0.300 ns, hold +0.0376 ns, power 62.56 mW.
+
+Release runs of release 1.1
+~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Each release run below was made from a clean clone of the named commit,
+with the layouts' final DEF, netlist and GDS, the synthesized netlists,
+release 1.0's final DEF and, for the ECO, its RTL copy and bench list
+copied in from the build of this session (base final DEF MD5
+951210ad60de210122862e41ccc6d011, ECO final DEF MD5
+7d25c86ae140ffecfceddf9c69ca1a27).
+
+The base's release run at commit 8ba3397 started at 17:53 and took 49
+minutes, alone on the machine::
+
+    signoff run signoff/rawson_aec.toml --release
+
+.. code-block:: text
+
+   PASS  slack        39 of 39 items passed, 456 s
+   PASS  frozen       4 of 4 items passed, 545 s
+   PASS  gatesim      16 of 16 items passed, 683 s
+   PASS  mutants      2 of 2 items passed, 827 s
+   PASS  power        5 of 5 items passed, 1105 s
+   PASS  ir           2 of 2 items passed, 1672 s
+   PASS  lvs          11 of 11 items passed, 1865 s
+   PASS  drc          3 of 3 items passed, 2897 s
+           note: the kit's extra rules were not run: this is a release of over 10,000 cells
+   PASS  routing      6 of 6 items passed, 2946 s
+   PASS  record       19 of 19 items passed, 0 s
+   SIGNOFF PASS rawson_aec: 31 passed; not applicable: rebuilt, levels, faults
+
+Every figure equals the record. By the design's own bench alone, which is
+what a release counts, the mutant check caught 29 of 30 and 17 of 20 in
+control (bars 26 and 14): survivor 108 is caught only by the case bench's
+``reset_in_clear`` run, an extra bench, and 23, 103 and 110 survive as in
+the whole run. The kit's extra DRC rule sets, which a release run leaves
+out, passed in the whole run of the same layout.
