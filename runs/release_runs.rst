@@ -719,3 +719,27 @@ control (bars 26 and 14): survivor 108 is caught only by the case bench's
 ``reset_in_clear`` run, an extra bench, and 23, 103 and 110 survive as in
 the whole run. The kit's extra DRC rule sets, which a release run leaves
 out, passed in the whole run of the same layout.
+
+The ECO's release run at commit 4f9c2a2 started at 18:43 and took 50
+minutes, alone on the machine::
+
+    signoff run signoff/rawson_aec_eco.toml --release
+
+.. code-block:: text
+
+   PASS  frozen       12 of 12 items passed, 557 s
+   PASS  gatesim      20 of 20 items passed, 713 s
+   PASS  mutants      2 of 2 items passed, 904 s
+   PASS  equiv        6 of 6 items passed, 1124 s
+   PASS  ir           2 of 2 items passed, 1695 s
+   PASS  lvs          11 of 11 items passed, 1900 s
+   PASS  drc          3 of 3 items passed, 2922 s
+   PASS  routing      6 of 6 items passed, 2970 s
+   PASS  record       19 of 19 items passed, 0 s
+   SIGNOFF PASS rawson_aec-eco: 31 passed; not applicable: rebuilt, levels, faults
+
+Every figure equals the record written by the ECO's whole run. The mutant
+check caught 29 of 30 and 18 of 20 in control by the ECO's own bench.
+
+Not run for release 1.1: ``make signoff`` from a clean checkout, which
+rebuilds both layouts before these runs.
