@@ -26,7 +26,8 @@ module aec_mbist (
     MARCH   = 3'd2,
     DRAIN   = 3'd3,
     DISABLE = 3'd4,
-    FINISH  = 3'd5
+    FINISH  = 3'd5,
+    REPORT  = 3'd6
   } bist_state_t;
 
   logic        tap_up;
@@ -98,8 +99,8 @@ module aec_mbist (
 
   // Clock the March engine only during a run
   // The engine and the bus leave IDLE on bist_grant. hold is 1 only in the
-  // first IDLE cycle after a run, which clears the engine and takes the last
-  // fail flags, two cycles after the last check.
+  // first IDLE cycle after a run, which clears the engine and reports the
+  // run.
   logic engine_clk;
 
   aec_clock_gate gate_engine (
@@ -124,7 +125,10 @@ module aec_mbist (
   // Step through the test
   // ENABLE and DISABLE take two cycles each, so that every macro is idle in
   // the cycle before A_BIST_EN changes, in the first cycle with the new value
-  // and in the cycle after it.
+  // and in the cycle after it. REPORT takes two cycles as well: the wrappers
+  // set the fail flags of the last checks at the end of FINISH, and the run
+  // report takes them at the end of REPORT's first cycle, two cycles before
+  // DONE rises.
   always_ff @(posedge engine_clk or negedge rst_n) begin
     if (!rst_n) begin
       state   <= IDLE;
@@ -174,7 +178,14 @@ module aec_mbist (
           end
         end
         FINISH: begin
-          state <= IDLE;
+          hold  <= 1'b0;
+          state <= REPORT;
+        end
+        REPORT: begin
+          hold <= 1'b1;
+          if (hold) begin
+            state <= IDLE;
+          end
         end
         default: begin
           state <= IDLE;
@@ -211,6 +222,12 @@ module aec_mbist (
   end
 
   // Report the run
+  // fail copies the wrappers' flags at every engine edge and holds the whole
+  // result from the end of REPORT's first cycle. DONE rises and RUNNING falls
+  // at the end of the first IDLE cycle, two clk cycles later. Each bit of
+  // bist_status crosses to tck through a synchronizer of its own, with at
+  // most one clk period from its register, so a capture that shows DONE
+  // holds every fail bit of the run.
   always_ff @(posedge engine_clk or negedge rst_n) begin
     if (!rst_n) begin
       running  <= 1'b0;
@@ -223,7 +240,7 @@ module aec_mbist (
       if (state == IDLE && bist_grant) begin
         running <= 1'b1;
         done    <= 1'b0;
-      end else if (state == FINISH) begin
+      end else if (state == IDLE && hold) begin
         running <= 1'b0;
         done    <= 1'b1;
       end

@@ -16,8 +16,9 @@ module mbist_done_poll_tb;
   // Fail bit of the late cell, half 0 of the x squared delay line
   localparam int FAULT_BIT = 20;
 
-  // Cycles from the rise of bist_grant to the rise of DONE
-  localparam int RUN_CYCLES = 5127;
+  // Least number of clk cycles by which the fault's flag reaches the run
+  // report before DONE rises: each bit crosses to tck within one clk period
+  localparam int REPORT_LEAD_CYCLES = 1;
 
   // Sample points of the swept capture, from two cycles before DONE rises
   // to three after it, in eighths of a cycle
@@ -103,6 +104,7 @@ module mbist_done_poll_tb;
   int     grants = 0;
   longint grant_ps = -1;
   longint done_ps = -1;
+  longint run_ps = -1;
   longint report_fail_ps = -1;
   longint sram_fail_ps = -1;
 
@@ -113,6 +115,7 @@ module mbist_done_poll_tb;
   int     complete_points = 0;
   longint missing_offsets [$];
   longint window_ps = -1;
+  longint sram_lead_ps = -1;
 
   // Generate clk and pclk at odd phases; tck runs only inside the TAP tasks
   initial begin : core_clock
@@ -231,6 +234,41 @@ module mbist_done_poll_tb;
     tck_cycle(1'b0, 1'b0, unused);
   endtask
 
+  // Time one BIST run from bist_grant to the rise of DONE, with no swept capture
+  task automatic calibrate();
+    logic [31:0] unused;
+    logic [25:0] status;
+    int grants_before;
+    int waited;
+    int polls;
+    grants_before = grants;
+    done_ps = -1;
+    tap_instruction(IR_MBIST_CTRL);
+    tap_data(1, 32'h1, unused);
+    tap_instruction(IR_MBIST_STATUS);
+    waited = 0;
+    while (done_ps < 0 && waited < GRANT_LIMIT) begin
+      @(posedge clk);
+      waited++;
+    end
+    if (grants == grants_before || done_ps < 0) begin
+      fail($sformatf("calibration: no run ended within %0d cycles of the request", GRANT_LIMIT));
+      return;
+    end
+    run_ps = done_ps - grant_ps;
+    if (run_ps % CLK_PS != 0) begin
+      fail($sformatf("calibration: DONE rose %0d ps after bist_grant, not a whole number of cycles", run_ps));
+    end
+    note($sformatf("calibration: DONE rose %0d cycles after bist_grant", run_ps / CLK_PS));
+    status = '0;
+    polls = 0;
+    while (!(status[DONE] && !status[RUNNING]) && polls < POLL_LIMIT) begin
+      read_status(-1, status);
+      polls++;
+    end
+    wait_cycles(1000);
+  endtask
+
   // Check a capture against the stated meaning of its bits
   function automatic void check_status(input logic [25:0] status, input bit ended, input bit complete, input string what);
     logic [23:0] others;
@@ -282,7 +320,7 @@ module mbist_done_poll_tb;
       fail($sformatf("trial %0d: no bist_grant within %0d cycles of the request", trials, GRANT_LIMIT));
       return;
     end
-    predicted = grant_ps + RUN_CYCLES * CLK_PS;
+    predicted = grant_ps + run_ps;
 
     // A capture in mid-run shows RUNNING alone, DONE of the last run cleared
     read_status(grant_ps + 2000 * CLK_PS, status);
@@ -292,10 +330,10 @@ module mbist_done_poll_tb;
     sample_at = predicted + offset;
     read_status(sample_at, swept);
     if (done_ps != predicted) begin
-      fail($sformatf("trial %0d: DONE rose at %0d ps, predicted %0d ps", trials, done_ps, predicted));
+      fail($sformatf("trial %0d: DONE rose at %0d ps, predicted %0d ps from the calibration run", trials, done_ps, predicted));
     end
     ended = sample_at > done_ps;
-    check_status(swept, ended, 1'b0, $sformatf("trial %0d at %s", trials, cycles_text(offset)));
+    check_status(swept, ended, ended, $sformatf("trial %0d, capture sampled at %s from the rise of DONE", trials, cycles_text(offset)));
     tag = "";
     if (!ended) begin
       before_points++;
@@ -330,16 +368,23 @@ module mbist_done_poll_tb;
     if (fault_reads - reads_before != 1) begin
       fail($sformatf("trial %0d: %0d reads found the late cell, expected 1", trials, fault_reads - reads_before));
     end
-    if (sram_fail_ps != done_ps) begin
-      fail($sformatf("trial %0d: the SRAM's fail flag rose at %0d ps, DONE at %0d ps", trials, sram_fail_ps, done_ps));
+    if (sram_fail_ps < 0) begin
+      fail($sformatf("trial %0d: the SRAM's fail flag %0d never rose", trials, FAULT_BIT));
     end
     if (report_fail_ps < 0) begin
       fail($sformatf("trial %0d: fail bit %0d never reached the report", trials, FAULT_BIT));
-    end else if (window_ps < 0) begin
-      window_ps = report_fail_ps - done_ps;
-    end else if (report_fail_ps - done_ps != window_ps) begin
-      fail($sformatf("trial %0d: fail bit %0d reached the report %0d ps after DONE, %0d ps in the first trial",
-                     trials, FAULT_BIT, report_fail_ps - done_ps, window_ps));
+    end else begin
+      if (window_ps < 0) begin
+        window_ps = report_fail_ps - done_ps;
+        sram_lead_ps = done_ps - sram_fail_ps;
+      end else if (report_fail_ps - done_ps != window_ps) begin
+        fail($sformatf("trial %0d: fail bit %0d reached the report %0d ps after DONE, %0d ps in the first trial",
+                       trials, FAULT_BIT, report_fail_ps - done_ps, window_ps));
+      end
+      if (done_ps - report_fail_ps < REPORT_LEAD_CYCLES * CLK_PS) begin
+        fail($sformatf("trial %0d: fail bit %0d reached the report %s from the rise of DONE, expected at least %0d cycle before it",
+                       trials, FAULT_BIT, cycles_text(report_fail_ps - done_ps), REPORT_LEAD_CYCLES));
+      end
     end
   endtask
 
@@ -353,7 +398,8 @@ module mbist_done_poll_tb;
     if (fault_sites != 1 || probes_bound != 1) begin
       fail($sformatf("%0d late cells and %0d probes bound, expected 1 each", fault_sites, probes_bound));
     end
-    for (int point = 0; point < POINTS && errors < 30; point++) begin
+    calibrate();
+    for (int point = 0; point < POINTS && errors < 200 && run_ps > 0; point++) begin
       trial(FIRST_OFFSET + point * OFFSET_STEP);
     end
 
@@ -363,8 +409,8 @@ module mbist_done_poll_tb;
                      before_points, complete_points));
     end
     if (window_ps >= 0) begin
-      note($sformatf("fail bit %0d reached the report %s after DONE rose, the SRAM's flag with DONE",
-                     FAULT_BIT, cycles_text(window_ps)));
+      note($sformatf("fail bit %0d reached the report at %s and the SRAM's flag at %s from the rise of DONE",
+                     FAULT_BIT, cycles_text(window_ps), cycles_text(-sram_lead_ps)));
     end
     if (missing_offsets.size() > 0) begin
       first = missing_offsets[0];

@@ -14,23 +14,33 @@ fail() {
 }
 
 # Choose the RTL
+# --fault applies report_done_early.patch, the run report that sets DONE at
+# the end of FINISH, one cycle before it takes the last fail flags.
+# --fault-idle applies report_idle_flags.patch, a report that never takes
+# them.
 case ${1:-} in
   "")
     label=rtl
     rtl=${RTL_DIR:-$root/rtl}
     ;;
-  --fault)
-    label=fault
-    rtl=$build/fault/rtl
-    echo "== mbist done poll: applying report_idle_flags.patch to a copy of rtl/"
-    rm -rf "$build/fault"
+  --fault|--fault-idle)
+    if [ "$1" = --fault ]; then
+      label=fault
+      patch_file=report_done_early.patch
+    else
+      label=fault_idle
+      patch_file=report_idle_flags.patch
+    fi
+    rtl=$build/$label/rtl
+    echo "== mbist done poll: applying $patch_file to a copy of rtl/"
+    rm -rf "$build/$label"
     mkdir -p "$rtl"
     cp "$root"/rtl/*.sv "$rtl/" || fail "cannot copy rtl/"
-    patch -d "$build/fault" -p1 --fuzz=0 --no-backup-if-mismatch < "$here/report_idle_flags.patch" \
-      || fail "the fault patch does not apply"
+    patch -d "$build/$label" -p1 --fuzz=0 --no-backup-if-mismatch < "$here/$patch_file" \
+      || fail "the fault patch $patch_file does not apply"
     ;;
   *)
-    echo "usage: $0 [--fault]"
+    echo "usage: $0 [--fault | --fault-idle]"
     exit 2
     ;;
 esac
@@ -84,8 +94,18 @@ if [ "$label" = rtl ]; then
   exit 0
 fi
 
-# Judge the fault run, which must miss the fail bit after the poll that shows DONE
-[ "$verdict" = "BENCH FAIL" ] || fail "fault: the run did not fail, see $log"
-grep -q '^ERROR .*read after the poll that showed DONE: .*fail bit 20 missing' "$log" \
-  || fail "fault: the run failed, but not on the read after DONE, see $log"
-echo "PASS mbist done poll fault: the read after the poll that showed DONE missed fail bit 20"
+# Judge a fault run
+[ "$verdict" = "BENCH FAIL" ] || fail "$label: the run did not fail, see $log"
+if [ "$label" = fault ]; then
+  # DONE set before the last fail flags: a capture that shows DONE misses fail bit 20
+  grep -q '^ERROR .*capture sampled at .*fail bit 20 missing' "$log" \
+    || fail "fault: the run failed, but no capture showed DONE with fail bit 20 missing, see $log"
+  grep -q '^ERROR .*reached the report .*expected at least' "$log" \
+    || fail "fault: the run failed, but not on the report's lead over DONE, see $log"
+  echo "PASS mbist done poll fault: captures showed DONE with fail bit 20 missing"
+else
+  # The last fail flags never reach the report: even the read after DONE misses them
+  grep -q '^ERROR .*read after the poll that showed DONE: .*fail bit 20 missing' "$log" \
+    || fail "fault_idle: the run failed, but not on the read after DONE, see $log"
+  echo "PASS mbist done poll fault: the read after the poll that showed DONE missed fail bit 20"
+fi
