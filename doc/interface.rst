@@ -295,8 +295,9 @@ Where requests meet
      - the block runs first, and the clear follows the end of its phase B
    * - a block ends while a CTRL.CLEAR runs
      - the block waits for the end of the clear and is then filtered with the
-       cleared weights, delay lines and coefficients. STATUS.OVERRUN and
-       STATUS.LATE stay 0
+       cleared weights and delay lines. It takes ADAPT_EN as it was when the
+       block ended, and MU_W, DELTA, A2_c and A3_c as they are when its phase
+       A starts. STATUS.OVERRUN and STATUS.LATE stay 0
    * - ``in_strobe`` in the cycle in which READY rises or falls
      - the strobe counts if READY is 1 in the cycle after ``in_strobe``
    * - BIST request while a phase or clear is running
@@ -331,7 +332,7 @@ The FREEZE flip-flop is a spare cell outside the scan chains. Scan patterns
 cannot set or observe it, and it can take any value during a scan test, so
 assert ``rst_n`` after the test, as for the rest of the core.
 
-FREEZE is not latched at the start of a block, as ADAPT_EN is. It gates each
+FREEZE is not latched for a block, as ADAPT_EN is when the block ends. It gates each
 coefficient step at the step's write cycle, the one ``clk`` cycle in which the
 step writes a2 and a3 of its channel. Phase B has four such cycles, one for
 each channel, about 37 cycles after the sequencer starts the step, so a write

@@ -139,8 +139,8 @@ zero. The 66-sample delay is one block of 64 samples plus two sample periods
 
 Phase A starts when the sample 64b + 63 is in the sample rings. Phase B
 follows phase A at once and processes channels 0 to 3 in turn. With ADAPT_EN
-0 at the start of phase A, phase B is left out and the block ends with phase
-A. The core is idle for about 88% of each block, so every unit has its own
+0 when the block ends, phase B is left out and the block ends with phase A.
+The core is idle for about 88% of each block, so every unit has its own
 clock gate and every SRAM holds ``A_MEN`` low when it is not accessed.
 
 If a block ends while the sequencer has not finished phase B of the
@@ -148,7 +148,9 @@ previous block, or while a BIST run is in progress, the block is skipped (no
 transform, filter pass or adaptation) and STATUS.OVERRUN is set. A block that
 ends while a CTRL.CLEAR runs is not skipped. Its phase A starts in the cycle
 after the clear ends, at most 512 cycles later than otherwise, with the
-cleared weights, delay lines and coefficients, and STATUS.OVERRUN is not set.
+cleared weights and delay lines, and STATUS.OVERRUN is not set. The
+interface specification (section Where requests meet) gives the register
+values that such a block takes.
 No block can end during the start-up clear, because strobes are not accepted
 until it has ended.
 If the estimate of a sample is not in the estimate ring when the sample is
