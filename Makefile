@@ -367,9 +367,9 @@ coefficient-write-fault:
 # MBIST_STATUS sampled across the end of a BIST run
 # mbist-done-poll builds a bench of its own with a late SRAM cell and a
 # report probe bound in (about 20 s) and runs 41 BIST runs (about 10 s). It
-# reports where DONE is read before the last fail flag. mbist-done-poll-fault
-# passes only when the run fails on a report that never takes that flag.
-# Neither runs in ci or signoff.
+# fails on any capture that shows DONE with a fail bit missing, and runs in
+# test. mbist-done-poll-fault passes only when the run fails on a report that
+# sets DONE before it takes the last fail flag and on one that never takes it.
 .PHONY: mbist-done-poll mbist-done-poll-fault
 
 mbist-done-poll:
@@ -377,6 +377,7 @@ mbist-done-poll:
 
 mbist-done-poll-fault:
 	JOBS=2 tests/mbist_done_poll/run.sh --fault
+	JOBS=2 tests/mbist_done_poll/run.sh --fault-idle
 
 # Clock gating checks
 # gating-checks builds the testbench twice, with the pulse checks and trace
@@ -587,6 +588,7 @@ SIGNOFF_OUT := build/signoff
 
 test:
 	$(CHECK) model $(PYTHON) -m pytest -q model
+	$(CHECK) mbist_done_poll $(MAKE) mbist-done-poll
 
 cases:
 	$(PYTHON) model/gen_cases.py
@@ -667,7 +669,6 @@ signoff-eco-checks:
 	-$(CHECK) clear_behind_phase_b $(MAKE) clear-behind-phase-b
 	-$(CHECK) spectrum_write $(MAKE) spectrum-write
 	-$(CHECK) coefficient_write $(MAKE) coefficient-write
-	-$(CHECK) mbist_done_poll $(MAKE) mbist-done-poll
 
 signoff-runs:
 	-$(CHECK) release_1.0 $(MAKE) release-1.0

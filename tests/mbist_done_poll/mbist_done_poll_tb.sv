@@ -114,8 +114,9 @@ module mbist_done_poll_tb;
   int     before_points = 0;
   int     complete_points = 0;
   longint missing_offsets [$];
-  longint window_ps = -1;
-  longint sram_lead_ps = -1;
+  bit     window_set = 1'b0;
+  longint window_ps = 0;
+  longint sram_lead_ps = 0;
 
   // Generate clk and pclk at odd phases; tck runs only inside the TAP tasks
   initial begin : core_clock
@@ -374,7 +375,8 @@ module mbist_done_poll_tb;
     if (report_fail_ps < 0) begin
       fail($sformatf("trial %0d: fail bit %0d never reached the report", trials, FAULT_BIT));
     end else begin
-      if (window_ps < 0) begin
+      if (!window_set) begin
+        window_set = 1'b1;
         window_ps = report_fail_ps - done_ps;
         sram_lead_ps = done_ps - sram_fail_ps;
       end else if (report_fail_ps - done_ps != window_ps) begin
@@ -408,7 +410,7 @@ module mbist_done_poll_tb;
       fail($sformatf("%0d points before DONE and %0d with a complete report, the sweep misses the end",
                      before_points, complete_points));
     end
-    if (window_ps >= 0) begin
+    if (window_set) begin
       note($sformatf("fail bit %0d reached the report at %s and the SRAM's flag at %s from the rise of DONE",
                      FAULT_BIT, cycles_text(window_ps), cycles_text(-sram_lead_ps)));
     end

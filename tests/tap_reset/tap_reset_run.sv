@@ -13,7 +13,7 @@ module rawson_aec_tb_tap_reset;
   localparam int  PULSE_CYCLE = 3580;
   localparam real PULSE_NS = 100.0;
 
-  // A BIST run shows RUNNING for 5,127 cycles, so a read every 1,500 cycles
+  // A BIST run shows RUNNING for 5,130 cycles, so a read every 1,500 cycles
   // plus the read itself cannot miss it.
   localparam int  POLL_GAP = 1500;
 
