@@ -410,14 +410,20 @@ or run has been done and what it showed.
        reach its report, so a Capture-DR in that cycle can read DONE with a
        fail bit missing. Release 1.0 has the same behaviour.
      - low
-     - Not fixed in release 1.1.
-     - ``make mbist-done-poll``: MBIST_STATUS sampled at 41 points from two
-       cycles before DONE rises to three after it, with a cell that fails
-       only at the test's last read. Status: passes on the RTL. The
-       specification does not say that the capture that first shows DONE
-       holds every fail bit, and the run reads DONE with the fail bit
-       missing at all 8 points inside the cycle after DONE rises. A read
-       after that poll is complete. Not run on a netlist.
+     - Fixed in release 1.1: the run report holds the last fail flags two
+       cycles before DONE rises and RUNNING falls, and the interface
+       specification (section TAP) says that a capture that shows DONE holds
+       every fail bit.
+     - ``make mbist-done-poll`` (part of ``make test``): MBIST_STATUS sampled
+       at 41 points from two cycles before DONE rises to three after it, with
+       a cell that fails only at the test's last read; it fails on any
+       capture that shows DONE with a fail bit missing, and on a report that
+       takes the last flag less than one cycle before DONE. Status: passes on
+       the RTL at all 41 points. On the earlier report (``make
+       mbist-done-poll-fault``) it fails, with DONE read with the fail bit
+       missing at the 8 points inside the cycle after DONE rises. Run on the
+       RTL only; the sign-off's BIST runs on both final netlists read the
+       fail bits from the capture that shows DONE.
    * - G10
      - The design review record had no rows for the release 1.1 findings.
      - low

@@ -557,7 +557,8 @@ To run the test:
    ignored and STATUS.BIST is 1.
 3. Load MBIST_STATUS (1001) and read its 26 bits until DONE (bit 0) is 1 and
    RUNNING (bit 1) is 0.
-4. Read the fail bits (bits 25 to 2), one for each SRAM. A 0 in every fail
+4. Take the fail bits (bits 25 to 2), one for each SRAM, from the capture
+   that showed DONE; it holds every fail bit of the run. A 0 in every fail
    bit passes.
 
 A ``trst_n`` during the test does not stop it, and ``rst_n`` or ``trst_n``

@@ -385,7 +385,8 @@ The instruction register is 4 bits long, captures 0001 and resets to IDCODE.
      - 1 bit
 
 Data registers shift least significant bit first. DONE is set when the March
-test ends and cleared when a new run starts. ``rst_n`` clears every bit of
+test ends and cleared when a new run starts. A capture that shows DONE holds
+every fail bit of the run. ``rst_n`` clears every bit of
 MBIST_STATUS. The fail bits are numbered 4c + m for weight SRAM m of channel
 c, 16 + 2t + h for half h of the delay line of term t (t = 0 for x, 1 for x
 squared, 2 for x cubed), 22 for sample SRAM 0 and 23 for sample SRAM 1.

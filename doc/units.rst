@@ -708,6 +708,11 @@ detection and request see every cycle.
 The sequencer must keep every SRAM idle from the cycle after ``bist_grant``
 to the cycle of ``bist_end``. It may give ``bist_grant`` without a request
 pending, and the run then starts all the same. ``bist_end`` comes 5,127 cycles
-after ``bist_grant``. ``rst_n`` stops a run at once, without
+after ``bist_grant``. The wrappers set the fail flags of the last checks in
+the cycle of ``bist_end``, the run report holds them one cycle later, and
+DONE rises and RUNNING falls two cycles after that, 5,130 cycles after
+``bist_grant``, so that every bit of ``bist_status`` has settled at least two
+cycles before DONE changes and a capture that shows DONE holds every fail
+bit. ``rst_n`` stops a run at once, without
 ``bist_end``. A toggle only counts while the TAP is out of reset, and a
 toggle left from before a core reset starts nothing.
