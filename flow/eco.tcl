@@ -75,9 +75,19 @@ if {$opened} {
     -output_drc $flow_dir/eco_drc.rpt -droute_time_limit $route_time_limit
   mend_route
 }
+
+# Bridge the antenna faults that the router leaves on nets whose wires it
+# keeps, such as a reset tree net held under dont_touch through the repair;
+# the bridges are metal alone. None may remain.
+if {[check_antennas] > 0} {
+  repair_antennas $antenna_diode -jumper_only
+}
 check_placement -verbose
 check_routed_wiring
-check_antennas
+set antennas [check_antennas]
+if {$antennas != 0} {
+  error "eco: $antennas antenna violations remain after the bridges"
+}
 
 # Save before the reports' extraction
 save_stage 11_eco
