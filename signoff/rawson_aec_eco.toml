@@ -20,8 +20,8 @@ gds = "$eco/final/rawson_aec.gds"
 start = "$base/final/rawson_aec.def"
 keep = ["ports", "pins", "pin_order", "outline", "placement", "clock_tree", "base_layers"]
 layers = ["TopVia1", "TopMetal1", "TopVia2", "TopMetal2"]
-except = ["spare_820_flop"]
-reason = "the FREEZE register is the spare flip-flop spare_820_flop, the one new sink of the clock tree, on the CTRL flip-flops' leaf (or, where that leaf is full, the nearest leaf whose clock arrives within 0.05 ns of theirs); the other spares that the ECO rewires (spare_820_mux, spare_889_mux, spare_827_nor, spare_827_inv) keep their places and are not on the tree, so no kept item changes for them"
+except = ["spare_746_flop"]
+reason = "the FREEZE register is the spare flip-flop spare_746_flop, the one new sink of the clock tree, on the CTRL flip-flops' leaf (or, where that leaf is full, the nearest leaf whose clock arrives within 0.05 ns of theirs); the other spares that the ECO rewires (spare_746_mux, spare_826_mux, spare_746_nor, spare_746_inv) keep their places and are not on the tree, so no kept item changes for them"
 
 # release 1.1 burst power target, in the workload run's window
 [[goal]]
