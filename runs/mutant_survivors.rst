@@ -182,3 +182,29 @@ The run is an extra bench of both sign-off configurations. The base's
 whole run in one call (runs/, Layout of the mended sequencer) drew the same
 mutants and caught 108 with it: 29 of 30 over all modules and 18 of 20 in
 control logic, with survivors 23, 103 and 110.
+
+Mended BIST report
+------------------
+
+The edit of ``aec_mbist`` moved the draw again. The base's whole run of the
+mended BIST report (runs/, Layout of the mended BIST report) caught 29 of 30
+over all modules (96.7%, bar 85%) and 17 of 20 in control logic (85.0%, bar
+70%):
+
+.. code-block:: text
+
+   survivor 23 (all): rtl/aec_seq.sv:1547: u_seq.phase_b stuck at 1 in 'phase_a || phase_b', in the logic of u_seq.enable_fft
+   survivor 103 (control): rtl/aec_mbist.sv:156: u_mbist.element[1] inverted in 'MARCH: begin', in the logic of u_mbist.element (Yosys's $pmux, pin A, bit 1 of 3)
+   survivor 109 (control): rtl/aec_seq.sv:718: bit 0 of a constant inverted in 'if (hold == 6'd0) begin', in the logic of u_seq.hold (Yosys's $mux, pin B, bit 0 of 6)
+   survivor 110 (control): rtl/aec_seq.sv:513: the case match for 'if (!transform_running && !fft_start) begin' stuck at 0, in the logic of u_seq.read_bank
+
+Survivors 23 and 103 are those above, and 109 is the earlier 110 on the same
+line. Survivor 110 is new. It keeps ``read_bank`` unchanged where state
+A_INVERSE0 would set it to 0. By reading the sequencer: A_READ1 sets
+``read_bank`` to 0, phase A then passes through A_READ2, A_SETTLE and
+A_FILTER to A_INVERSE0 with no other state between them and no assignment
+of ``read_bank`` in any of them, and no other state leads to A_INVERSE0. So
+``read_bank`` is already 0 whenever A_INVERSE0 sets it, and the mutant
+cannot change any register, output or SRAM access: it is equivalent, and no
+test can catch it. This was read in the RTL, not applied by hand or proved
+by a tool. Survivors 103 and 109 are still not traced to the ports.
