@@ -174,3 +174,27 @@ capacitance limit (350.5 fF at slow, 313.4 fF at typical), listed under
 The ``trst_n`` bound is met with 9.35 ns to spare at the slow corner
 unfilled and 9.55 ns filled, on ``u_mbist.u_tap_state.stage1_q`` (the
 timer counts the capture clock's latency into the bound, as for ``rst_n``).
+
+Layout of the mended BIST report
+--------------------------------
+
+On the base of commit a561809 (final DEF MD5
+4ee20853eddaf99a80610cb66364c239) and its FREEZE ECO (final DEF MD5
+31d086a983f8f478ed7e96acb1010413), ``make timing-after-fill-base`` and
+``make timing-after-fill-eco`` passed all five checks:
+
+.. code-block:: text
+
+   base  setup +0.136 ns  u_fft.read_address[5] to u_fft.operand_b_sum[14]
+         hold  +0.0340 ns
+         capacitance at most 292.1 fF (rebuffer4035/Y, slow corner, at most 300)
+   ECO   setup +0.117 ns  u_core_reset.stage2_q to the clock gate of lane 1's weight SRAM 5
+         hold  +0.0340 ns
+         capacitance at most 292.1 fF (rebuffer4035/Y, slow corner, at most 300)
+
+The buffer that failed on the earlier base is not in this layout, and the
+worst filled pin keeps 7.9 fF below the limit. The repair still keeps no
+capacitance margin for the fill, so this is what this placement gave, not a
+fix; the two pending rows were removed because their checks pass. The
+``trst_n`` bound is met with 8.87 ns to spare at the slow corner unfilled
+and 9.09 ns filled.
