@@ -385,10 +385,10 @@ The worst drops lie inside the block, on VDD at a cell of lane 0 near
 Your grid must therefore keep its own drop, from the supply pads to every
 feed point, within the share in the last column at 1.25 times burst power.
 
-The base of release 1.1, which is not released yet, takes 64.09 mW in the
-same window, with 4.52 mV (0.38%) on VDD and 3.14 mV (0.26%) on VSS at
-burst power in the whole sign-off run of its commit 963ac45 (run record
-Release runs). Its feed points and straps are those of release 1.0, so a
+The base of release 1.1, which is not released yet, takes 63.91 mW in the
+same window, with 3.30 mV (0.27%) on VDD and 3.05 mV (0.25%) on VSS at
+burst power in the whole sign-off run of its layout of commit a561809 (run
+record Layout of the mended BIST report). Its feed points and straps are those of release 1.0, so a
 grid sized for the table above also serves release 1.1.
 
 Clocks and port budgets
