@@ -39,11 +39,14 @@ On the edited RTL it passes at all 41 points:
    REPORT DONE never read with fail bit 20 missing at 41 points
    PASS mbist done poll: DONE never read with fail bit 20 missing at 41 points
 
+The same sweep on the ECO's RTL copy (``build/eco/rtl``, whose
+``aec_mbist`` is that of ``rtl/``) passed at all 41 points as well.
 ``make mbist-done-poll-fault`` applies the earlier report as a patch
 (``report_done_early.patch``) and a report that never takes the last flags
 (``report_idle_flags.patch``); the sweep fails on both, as it must. The unit
-bench ``tb_mbist`` passed on the edited RTL (``make unit-benches`` with only
-that bench). The sign-off's own bench runs, among them ``mbist`` and the
+benches (``make unit-benches``, all of them) and the TAP reset run after a
+BIST run (``make tap-reset``, with its fault, which fails as it must)
+passed on the edited RTL. The sign-off's own bench runs, among them ``mbist`` and the
 stuck-cell BIST run, take the fail bits from the capture that shows DONE,
 and passed on the RTL and on both final netlists in the whole runs below.
 
@@ -178,12 +181,80 @@ came out longer on this placement. The mutant check caught 29 of 30 and 17
 of 20 in control (runs/, Surviving mutants of the base RTL, Mended BIST
 report).
 
+FREEZE ECO on the new base
+--------------------------
+
+``make eco-rtl eco-synth eco-layout eco-gds eco-synth-edited`` made the ECO
+again on this base by the same metal-only stage (final DEF MD5
+31d086a983f8f478ed7e96acb1010413). The stage chose ``spare_746_flop`` for
+the FREEZE register, on a leaf whose clock arrives at 5.423 ns against the
+CTRL flip-flops' 5.427 ns, and ``spare_746_mux``, ``spare_826_mux``,
+``spare_746_nor`` and ``spare_746_inv`` for its gates, with 0 router
+markers, 0 wiring faults and 0 antenna violations. The ECO configuration's
+frozen exception named the earlier spares, so
+``scripts/check_eco_spares.py`` failed until it was given these. The ECO's
+own checks passed: the FREEZE edge run, the equivalence proofs of ``make
+equiv-eco`` (its synthesized, edited, placed and routed netlists), memory
+BIST and scan shift on its routed netlist, the XOR below Metal1 against the
+base (empty) and its self-test, and the supply taps against release 1.0.
+The whole run started at 22:55 at commit 060052a::
+
+    signoff run signoff/rawson_aec_eco.toml --record
+
+.. code-block:: text
+
+   PASS  lock         2 of 2 items passed, 0 s
+   PASS  design       14 of 14 items passed, 2 s
+   PASS  size         2 of 2 items passed, 22 s
+   PASS  structure    7 of 7 items passed, 65 s
+   PASS  bench        15 of 15 items passed, 84 s
+   PASS  placement    3 of 3 items passed, 90 s
+   PASS  antenna      1 of 1 items passed, 154 s
+   PASS  crossings    10 of 10 items passed, 254 s
+   PASS  electrical   19 of 19 items passed, 365 s
+   PASS  parasitics   3 of 3 items passed, 369 s
+   PASS  slack        39 of 39 items passed, 413 s
+   PASS  corners      12 of 12 items passed, 415 s
+   PASS  grid         7 of 7 items passed, 498 s
+   PASS  coverage     3 of 3 items passed, 532 s
+   PASS  gatesim      20 of 20 items passed, 533 s
+   PASS  clocks       22 of 22 items passed, 718 s
+   PASS  constrained  19 of 19 items passed, 718 s
+   PASS  sdc          22 of 22 items passed, 718 s
+   PASS  exceptions   3 of 3 items passed, 719 s
+   PASS  frozen       12 of 12 items passed, 730 s
+   PASS  macros       11 of 11 items passed, 730 s
+   PASS  mutants      2 of 2 items passed, 1098 s
+   PASS  equiv        6 of 6 items passed, 1117 s
+   PASS  power        5 of 5 items passed, 1134 s
+   PASS  ir           2 of 2 items passed, 1717 s
+   PASS  rtl          7 of 7 items passed, 1719 s
+   PASS  lvs          11 of 11 items passed, 1926 s
+   PASS  routing      6 of 6 items passed, 3063 s
+   PASS  drc          3 of 3 items passed, 5812 s
+   N/A   levels       no macro is a hardened block with a gds and no netlist
+   PASS  goals        6 of 6 items passed, 0 s
+   N/A   faults       no [[fault]] is listed for this run
+   N/A   record       17 figures were written to runs/signoff.csv, not compared
+   SIGNOFF PASS rawson_aec-eco: 30 passed; not applicable: rebuilt, levels, faults, record
+
+The run took 97 minutes, with the ECO's timing after fill, the TAP reset
+run, the unit benches, the views and the read-back beside it. The frozen
+comparison with the base found 0 changes in every kept item, and the
+gate-level runs (20, with ``mbist`` and the two FREEZE runs on the
+synthesized and the final netlist) passed. Setup slack is +0.291 ns, hold
++0.0308 ns, burst power 63.92 mW, drop 3.31 mV (0.276%) on VDD, and
+105,926 synthesized cells (the base's 105,921 and the five edited cells).
+The mutant check drew the same survivors as the base's run (23, 103, 109
+and 110), 29 of 30 and 17 of 20 in control.
+
 Timing after fill
 -----------------
 
 ``make timing-after-fill-base`` put the GDS's 2,614,528 fill shapes into a
 copy of the final DEF as grounded wires and ran the sign-off's timing
-checks on it:
+checks on it (base shown; ``make timing-after-fill-eco`` on the ECO gave
+setup +0.117 ns and hold +0.0340 ns, all five checks passing):
 
 .. code-block:: text
 
@@ -200,3 +271,35 @@ slow corner, against 300 fF. The repair still holds the limit on the
 unfilled wires only, so this is a margin of 7.9 fF that the placement gave,
 not a fix; the pin that failed on the earlier base does not exist on this
 one.
+
+Hand-off views and their read-back
+----------------------------------
+
+``make views`` wrote the views of both layouts again from their databases
+(18 sessions each, with the fill extracted as grounded metal), and both
+``handoff.sha256`` files list the new views and filled GDS. ``make
+readback`` then failed on both layouts, on the same three ports:
+
+.. code-block:: text
+
+   ports          dir    check       flat   handoff       top hand-flat  top-flat  at
+   scan_out       output setup     0.7121    0.4683    0.4518   -0.2439   -0.2603  scan_out[7]
+   scan_out[11] setup: top 1.6966 ns against flat 1.9547 ns
+   scan_out[12] setup: top 1.6861 ns against flat 1.9453 ns
+   scan_out[7] setup: top 0.4518 ns against flat 0.7121 ns
+   FAIL: 3 ports
+
+(base; the ECO gives 0.7261, 0.4824 and 0.4658 ns at ``scan_out[7]``.) The
+check allows the top to read at most 0.25 ns below the flat slack. The
+path reports of the two flat runs, which read the same parasitics, differ
+only in the capture clock: with the sign-off's constraints the output
+budget is taken from a reference register's clock, which shares part of
+the tree with the launching register (``u_fft.port_a_im[1]``), and the
+timer credits 0.2438 ns of clock reconvergence pessimism; the handed-off
+constraints give the budget as a number (0.7645 ns), which carries no
+such credit. The top's model costs another 0.016 ns. The handed-off
+constraints are therefore 0.26 ns more pessimistic than the sign-off at
+these ports, 0.01 ns beyond the check's bound, and the slack they give
+(+0.45 ns) is met. The check stays as it is, and this is open: a top that
+times the block from the views sees these three outputs 0.26 ns later than
+the sign-off does.
