@@ -361,3 +361,24 @@ more wires than free tracks after it. Area is the placed cell and macro area.
      - 0 (main and extra rule sets)
      - 5.794
      - Release runs
+   * - Base of the mended BIST report (layout of commit a561809), whole
+       sign-off run
+     - 2
+     - filled GDS, whole run, SIGNOFF PASS
+     - +0.293
+     - 0
+     - +0.031
+     - 7 edges (routing stage left 1 short, cleared by the repair stage)
+     - 0 (main and extra rule sets)
+     - 5.795
+     - Layout of the mended BIST report
+   * - FREEZE ECO of that base, whole sign-off run (commit 060052a)
+     - 2
+     - metal-only ECO, filled GDS, whole run, SIGNOFF PASS
+     - +0.291
+     - 0
+     - +0.031
+     -
+     - 0 (main and extra rule sets)
+     - 5.795
+     - Layout of the mended BIST report
