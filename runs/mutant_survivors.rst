@@ -207,4 +207,10 @@ of ``read_bank`` in any of them, and no other state leads to A_INVERSE0. So
 ``read_bank`` is already 0 whenever A_INVERSE0 sets it, and the mutant
 cannot change any register, output or SRAM access: it is equivalent, and no
 test can catch it. This was read in the RTL, not applied by hand or proved
-by a tool. Survivors 103 and 109 are still not traced to the ports.
+by a tool. The testbench guide (section Mutants) gives the same reason
+for a ``read_bank`` mutant of an earlier draw. Its reason for the BIST
+element counter's bit 1 (survivor 103) names the states after MARCH as
+DRAIN, DISABLE and FINISH; REPORT is now one of them too, in which no
+wrapper writes or compares either. The guide belongs to the released bench
+files and was not changed. Survivors 103 and 109 are still not traced to
+the ports by hand on this RTL.
