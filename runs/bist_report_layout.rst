@@ -303,3 +303,11 @@ these ports, 0.01 ns beyond the check's bound, and the slack they give
 (+0.45 ns) is met. The check stays as it is, and this is open: a top that
 times the block from the views sees these three outputs 0.26 ns later than
 the sign-off does.
+
+Continuous integration from a clean clone
+-----------------------------------------
+
+``.ci/run`` ran in a fresh clone of commit 4046a99 with an empty HOME, from
+00:42 to 01:09: ``make ci`` passed 17 checks, with the routing stage's log
+check listed in ``signoff/pending`` (``route``) and none failed. The clone's
+own layout gave the same final DEF (MD5 4ee20853eddaf99a80610cb66364c239).
